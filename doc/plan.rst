@@ -1,0 +1,543 @@
+==================
+ZROP specification
+==================
+
+ZROP is the hierarchical-Z depth test unit of one shader cluster. The GPU has eight of them, interleaved by
+screen tile, and each covers 4,096 tiles of 8 x 8 pixels (512 x 512 pixels, 256 x 256 quads) in its own
+coordinates. A quad from the rasterizer is first tested against a 16-bit bound pair of its tile. Quads that
+survive are resolved per pixel against a 64-tile depth cache, and quads with coverage left go to shader
+dispatch. The cache fills from and writes back to the GPU L2 over a 256-bit AXI4 master, with base-plus-delta
+compression.
+
+We build it flat as one level, ``zrop``, on ASAP7 at 1.0 GHz, with about 50,000 placed instances and ten SRAM
+macros. At that size one placement level is normal, and flat timing is the sign-off timing. Everything seen at
+the ports and registers is given in the ZROP interface, which this specification does not repeat.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Work
+   * - ``zrop_input``
+     - Rasterizer skid buffer and input register, input clamp, tile and quad index, floor and ceiling codes of
+       the covered depths
+   * - ``zrop_hiz``
+     - HiZ store (four macros), HiZ test, bound write-back after an eviction, sweep
+   * - ``zrop_tags``
+     - 16 sets of 4 ways. Per line: valid, dirty, 8-bit tag, 16 fast-clear flags, fill state, bound pair,
+       in-flight count. Pseudo-LRU per set
+   * - ``zrop_hazard``
+     - 16-entry in-flight table with its one-cycle compare, parking, per-line replay
+   * - ``zrop_rmw``
+     - Bank schedule, bank read, per-pixel compare and merge, bank write, bound widening
+   * - ``zrop_fill_evict``
+     - Victim choice, eviction read into the 2,048-bit tile buffer, fill write, L2 read-after-write order, both
+       staging buffers
+   * - ``zrop_compress``
+     - ``COMPRESS_PIXELS`` pixels a cycle: group base, 12-bit deltas, fit test, tile bounds
+   * - ``zrop_decompress``
+     - ``COMPRESS_PIXELS`` pixels a cycle from compressed beats, 8 from raw beats
+   * - ``zrop_axi``
+     - AR, R, AW, W and B channels, registered on both sides, up to 8 read and 8 write bursts outstanding
+   * - ``zrop_dispatch``
+     - 16-entry output queue, with one credit for every quad past the hazard check
+   * - ``zrop_ring``
+     - Ring node on ``clk_ring``, crossing FIFO into ``clk``, shadow of the registers
+   * - ``zrop_regs``
+     - Configuration, command sequencer, drain request, status and counters
+   * - Wrappers
+     - ``zrop_sram_256x128``, ``zrop_sram_64x256``, ``zrop_clock_gate``, ``zrop_sync``, ``zrop_reset_sync``
+
+SRAMs, clock gates and synchronizers are instantiated only through the wrappers.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``hiz0`` to ``hiz3``
+     - ``fakeram_256x128``, 16.72 x 84.00 um
+     - Tile bounds. Macro {ty[0], tx[0]}, word {ty[5:2], tx[5:2]}, slot {ty[1], tx[1]} in bits 32s+31:32s
+   * - ``bank0`` to ``bank3``
+     - ``fakeram_256x128``
+     - Cache data, one quad (4 x FP32) a word. Bank {qy[0], qx[0]}, address {line[5:0], qy[1], qx[1]}
+   * - ``stage_fill``, ``stage_evict``
+     - ``fakeram7_64x256``, 33.25 x 46.80 um
+     - 64 beats each, as 8 tile slots of 8 beats, between the AXI channels and the banks
+
+The macros are single-port without a write mask, so every partial write is a read-modify-write. Their Liberty
+is typical only (218 ps clock-to-output, 50 ps setup and hold), so every macro timing figure below is an
+estimate. The project writes its own simulation model for both macro types, with ordinary writes.
+
+
+Formats
+=======
+
+Depths, the input clamp and the bound codes are defined in the ZROP interface, section Quads, tiles and depths.
+The L2 tile format is in the ZROP interface, section L2 tile format.
+
+A HiZ entry is 32 bits, with the maximum code in bits 31:16 and the minimum code in bits 15:0. Two entry values
+are reserved:
+
+- cleared, 0x0000_FFFF (minimum above maximum). Every pixel of the tile holds the clear depth, and the tile is
+  judged on the floor and ceiling codes of ``CLEAR_DEPTH``.
+- no verdict, 0xFFFF_0000. Written by the sweep after a core reset, because nothing is then known of the
+  surface in L2. Its bounds contain every depth, so it needs no special case in the test.
+
+Every other entry has minimum at most maximum. The cache tag of a tile is {ty[5:2], tx[5:2]}, its set is
+{ty[1:0], tx[1:0]}, and line = 4 set + way. Neighbouring tiles therefore fall in different HiZ macros and
+different sets.
+
+
+Pipeline
+========
+
+Edge 0 is the rising edge at which ``rast_valid`` and ``rast_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Stage
+     - Work
+     - Registered at edge
+   * - S1
+     - Tile and quad index, depth codes, HiZ read address, first tag compare (selects the bounds)
+     - 1, HiZ macro takes the address
+   * - S2
+     - HiZ word and slot select, line bounds of the hit way
+     - 2
+   * - S3
+     - HiZ verdict. Hazard compare against the 16 in-flight entries. Second tag compare, which decides hit, park
+       or miss, including lines being allocated or filled. The quad is counted against its line in this cycle
+     - 3
+   * - S4
+     - Hit without hazard: bank read. Miss, or hazard against a parked quad or a filling line: park
+     - 4, bank takes the address
+   * - S5
+     - Bank data register
+     - 5
+   * - S6
+     - Fast-clear substitution, per-pixel compare, merge, new coverage, bound widening, dirty mark
+     - 6
+   * - S7
+     - Bank write and dispatch queue write
+     - 7, bank takes the write
+
+The write lands at edge 7, two cycles inside the limit of 9, which leaves room for one more register if
+placement asks for it. The dispatch queue is written in the same cycle, so the bench measures latency at the
+dispatch port.
+
+Both tag compares are needed. The S1 compare only picks bounds for the verdict. A quad one or two places
+behind a miss on the same tile would find no line at S1 and allocate a second line for the tile, so the S3
+compare, which sees lines in allocation, decides.
+
+A rejected quad leaves at S3, and so does a quad with no coverage. A trivially accepted quad with depth write
+off takes an in-flight entry and passes S4 to S7 without a bank access, so it keeps its place for the hazard
+check. With depth write off S7 writes nothing to the bank.
+
+All quads in flight share one configuration, because every ring write drains the unit first. With one depth
+function in flight, older writes only move stored depths away from a reject (LESS and LEQUAL lower them,
+GREATER and GEQUAL raise them, EQUAL leaves them), so a reject on bounds not yet widened is still right. A
+trivial accept is not, and every quad that writes depth therefore gets the per-pixel compare. With depth write
+off nothing in flight changes a depth, so a trivial accept can skip the cache.
+
+Hazards
+-------
+
+Each quad past S3 holds an in-flight entry (tile, quad index, line, state, order) until it leaves S7. The
+compare matches tile and quad index and ignores coverage, because a bank write rewrites the whole word.
+
+- A match with a quad in S4 to S7 holds S3 until that quad has left S7, at most 3 cycles.
+- A match with a parked quad, or a hit on a line being allocated or filled, parks the new quad behind it.
+- A full table holds S3.
+
+We keep the hold and do not forward the S6 and S7 words into S6. The hold costs throughput only for quads on one
+quad word within three places of each other.
+
+Parking and replay
+------------------
+
+Parked quads wait in the in-flight table, queued per line in acceptance order. When a line's fill completes,
+its queue replays one quad a cycle into S4. Replays take S4 ahead of S3. Before a replay enters S4 it is
+compared with S4 to S7 like a quad at S3 and held in the same way, while replays of other lines go on.
+
+A quad that misses and finds no eligible victim waits for one, queued per set in acceptance order. Later quads
+on its tile park behind it. A waiting quad never blocks the replays of other lines, so the lines it waits for
+can drain and become eligible.
+
+Victim choice
+-------------
+
+A line is eligible when it has no parked quads, no fill or allocation in progress and an in-flight count of 0.
+Among the four ways of the set an invalid way is taken first (lowest index). Otherwise a 3-bit tree
+pseudo-LRU picks the way: the root bit picks a pair and the pair's bit picks a way. If that way is not eligible
+the other way of the pair is tried, then the other pair in its own bit's order. Every quad counted against a
+line at S3, and every allocation, points the bits away from its way.
+
+Bank and staging-port schedules
+-------------------------------
+
+The read slot (S4) and the write slot (S7) of a quad are 3 cycles apart. Each bank is single-port, and in each
+cycle it serves, in order of priority:
+
+1. the S7 write
+2. a fill or eviction, which takes all four banks at once
+3. a replay read
+4. the S3 quad's read
+
+A bank conflict is an S4 read of a bank that has an S7 write in the same cycle, or any S4 read while a fill or
+eviction holds the banks. It stalls S4 and the stages behind it. Quads n and n+3 conflict only when they use
+the same bank, and raster or Z order inside a tile never does. A fill or eviction that asks for the banks
+stalls S4 at once and takes the banks at the first cycle with no S7 write, at most 3 cycles later.
+
+The HiZ store's port serves the sweep first, then a bound write-back (a read-modify-write of one word, two
+cycles), then the S1 read. A write-back therefore costs the input two cycles.
+
+Each staging buffer has one port shared by the AXI side and the banks' side. When both ask in one cycle they
+take turns, and otherwise the side that asks gets it.
+
+Fast clear
+----------
+
+A clear sets every HiZ entry to cleared. A miss on a cleared tile allocates a line with all 16 fast-clear flags
+set and the clear bounds, and needs no fill, so its quads replay at once. At S6 a flagged quad word takes
+``CLEAR_DEPTH`` (clamped) in place of the bank data. A quad that writes the word clears its flag. The HiZ entry
+stays cleared while the tile is cached and is replaced when the tile is written back.
+
+Eviction
+--------
+
+1. The victim is chosen at S3 of the missing quad. A clean victim is dropped at once. A dirty one is marked
+   pending in the HiZ store, and its tile gets no verdict from then on.
+2. The eviction takes the banks for 4 cycles, reading one quad word from each bank a cycle (16 pixels) into the
+   tile buffer. Flagged quads enter as the clear depth.
+3. The compressor reads the tile buffer at ``COMPRESS_PIXELS`` pixels a cycle. Compressed beats go into a
+   ``stage_evict`` slot as they are made.
+4. At the last group the fit is known. If a group did not fit, the 8 raw beats are copied from the tile buffer
+   into the slot in place of the compressed ones.
+5. The bound write-back puts the compressor's floor and ceiling codes into the HiZ entry, and the pending mark
+   clears.
+6. One or two write bursts carry the slot to L2. The tile stays on the outstanding-write list until its last B
+   response.
+
+The tile buffer lets a raw tile leave the banks in 4 cycles instead of 12, because the fit is known only after
+the last group.
+
+Fill
+----
+
+1. The fill's AR waits while its tile is on the outstanding-write list, so a read never passes a write-back of
+   the same tile.
+2. Beats 0 to 3 arrive in a ``stage_fill`` slot. If bit 31 of beat 0 is clear the tile is raw and beats 4 to 7
+   are read as a second burst.
+3. Once the tile is in the slot and the line's old tile has left the banks, the fill takes the banks.
+   Compressed beats are written at ``COMPRESS_PIXELS`` pixels a cycle (4 cycles at 16), raw beats at 8 pixels
+   a cycle (8 cycles).
+4. The line takes the HiZ entry as its bounds and becomes valid, and its parked quads replay. The entry is final
+   by then, because the fill waited for the tile's last write-back.
+
+Commands and drain
+------------------
+
+A ring write at the head of the crossing FIFO raises the drain request. ``rast_ready`` falls, and the entry is
+started once the input buffer and S1 to S7 are empty, nothing is parked, no fill, eviction or burst is
+outstanding and no command or sweep runs. A write is then applied, or a command runs.
+
+- Clear marks every line invalid and sweeps the HiZ store, one word of each macro a cycle, in 256 cycles.
+- Flush evicts every dirty line, keeping it valid and clean, and waits for the B responses. It then reads the
+  HiZ store, writes a compressed clear-depth tile for each cleared entry, sets that entry to the clear bounds,
+  and waits for the last B response.
+- Invalidate marks every line invalid in one cycle.
+
+The entry counts as completed when it is applied or its command has finished.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.000 ns (func), 10 ns (shift)
+     - port at the southwest corner, at the end of the GPU clock spine
+   * - ``clk_ring``
+     - 10 ns, asynchronous to ``clk``
+     - port on the south edge
+
+Clock gates on wide register groups (tile buffer, staging registers, tag state, in-flight table) are
+``ICGx1_ASAP7_75t_R`` cells behind ``zrop_clock_gate``, with ``scan_en`` on their test enable.
+
+``rst_n`` and ``rst_ring_n`` are active low and synchronized by four ``zrop_reset_sync`` instances, each reset
+into its own domain and into the other one for the crossing logic. The outputs are synchronous resets, since
+ASAP7's scan flops have no asynchronous reset. The minimum lengths and what each reset clears are in the ZROP
+interface, section Resets. After either reset the core side keeps the crossing FIFO empty for 16 ``clk``
+cycles, so that it never reads a write pointer from before the ring side's copy of the reset cleared it.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1, both clocks run at
+100 MHz and the reset synchronizers are bypassed.
+
+Scan
+----
+
+There are 16 chains. Chains 0 to 14 hold the ``clk`` flops and chain 15 the ``clk_ring`` flops, so no chain
+needs a lockup latch. The ring domain holds about 700 flops (FIFO storage, node, push count and shadow), and
+the 14,500 flops of the plan leave about 920 on each of the other chains. The scan ports stand in the RTL with
+``scan_out`` tied low, and the chains are stitched by location after the first global placement.
+
+Crossings
+---------
+
+Only these signals cross between the clocks:
+
+- ring writes into ``clk``, through an 8-entry FIFO with Gray-coded pointers
+- the register snapshot into ``clk_ring``, through a request and acknowledge handshake. The snapshot is held
+  stable in ``clk`` while it crosses, and is taken in one cycle
+- each reset, through its synchronizer
+
+``scan_en`` and ``test_mode`` are static in each mode.
+
+
+Floorplan
+=========
+
+The outline is fixed at RTL freeze from the starting utilization of 52%, counted as cell and macro area over
+core area on the scan-inserted netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8 macros of 256 x 128 at 1,404.5
+     - 11,236
+   * - 2 macros of 64 x 256 at 1,556.1
+     - 3,112
+   * - 14,500 scan flops at 0.36, tile buffer included
+     - 5,220
+   * - 33,000 other cells at 0.09
+     - 2,970
+   * - Total
+     - 22,538
+   * - Core at 52%
+     - 43,342
+
+We take a core of 43,500 um2, which at 1.6:1 is 264 x 165 um.
+
+::
+
+                                 north: axi_* pins
+   +----------------------------------------------------------------------+
+   | AXI master                 compress         [stage_fill|stage_evict] |
+   |                            decompress       [          |           ] |
+   |                                                                      |
+   | input  [hiz0|hiz1][hiz2|hiz3]  hazard  [bank0|bank1][bank2|bank3]  d |
+   | stage  [    |    ][    |    ]  tags    [     |     ][     |     ]  i |
+   |                                                                    s |
+   | ring node, registers, reset synchronizers                          p |
+   +----------------------------------------------------------------------+
+   southwest: clk, rst_n            south: ring_*, scan_*, test_mode
+
+- Data flows west to east. The HiZ macros sit next to the input stage, the banks in the east half and the
+  dispatch queue at the east edge.
+- Every macro stands (R0 or MY), so its M4 pins stay on a vertical edge. Two 84 um macros cannot stack in
+  165 um, and R90 would turn the pin edge along M4, so the eight 256 x 128 macros form one row of 134 um of
+  macro, 180 to 200 um with channels.
+- Each pair is mirrored so that both pin edges face one channel, where the HiZ entry select or the bank merge
+  sits. Neighbouring pairs meet back to back on their edges without pins.
+- The staging pair stands flush with the north edge above the banks, under the AXI pins, and is mirrored the
+  same way. The compressor and decompressor sit between it and the banks.
+- A channel or strip narrower than 14 um gets no tap cells, so it is blocked or made at least 14 um wide. Macros
+  along the core edge sit flush with it.
+
+The staging pair reaches 46.8 um down from the north edge, to 118.2 um. A row centred at mid-height would
+reach up to 124.5 um, so the row sits a little lower. With at least 14 um both under the staging pair and
+along the south edge, its bottom edge lies between 14 and 20 um, and we place it at about 17 um. That leaves
+about 17 um strips above and below the row across the whole width, and the open space west and east of it.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Average pitch
+   * - North
+     - AXI4
+     - 594
+     - 0.44 um
+   * - West
+     - rasterizer
+     - 166
+     - 1.0 um
+   * - East
+     - shader dispatch
+     - 38
+     - 4.3 um
+   * - South
+     - ring, scan, ``test_mode``
+     - 128
+     - 2.1 um
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+     - 2
+     -
+
+Port registers sit at their edge. Macro clock pins are balanced with the register tree, not on a tree of their
+own.
+
+Power grid
+----------
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid has:
+
+- M1 cell rails with M2 rails over them
+- vertical M5 straps, which tie the rails together and, over each macro, reach its M4 supply pins
+- M8 and M9 straps, whose M9 pins are the block's supply pins
+
+Strap pitch and width are set from the IR-drop run.
+
+
+Budgets
+=======
+
+Cycle
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - At SS, 0.63 V, 100 C
+     - ps
+   * - Period
+     - 1,000
+   * - Setup uncertainty
+     - -30
+   * - Scan flop clock-to-output
+     - -75
+   * - Scan flop setup
+     - -25
+   * - Clock derate (5% of the clock paths)
+     - -18
+   * - Left
+     - 852
+   * - Over 1.05 for OCV on the data path
+     - 811
+
+Stages are sized on about 810 ps of logic and wire.
+
+Macros
+------
+
+A macro's 218 ps clock-to-output, with 10% added for a typical-only view, is 240 ps. With eight 128-bit buses
+converging on the compare and merge, each macro output gets a register in the next stage (S2 for the HiZ store,
+S5 for the banks). Macro inputs need 55 ps of setup and 55 ps of hold at every corner.
+
+At FF a scan flop's clock-to-output is about 30 ps against 55 ps of macro hold and 8 ps of uncertainty, so each
+of the 1,632 macro input pins (8 x 138 and 2 x 264) needs about 35 ps of added delay. The hold-buffer list
+therefore names the kit's delay cells HB1xp67 to HB4xp67, and room for them is left at each macro pin edge. The
+kit's Liberty bars none of these cells. The stock flow's don't-use pattern that catches them is a flow
+setting, which the project's own list, with a reason for each exclusion, replaces. Built from BUFx2 instead,
+the same delay would take 3 to 5 cells a pin, 4,900 to 8,200 cells in all.
+
+Clock
+-----
+
+Insertion delay is at most 350 ps and skew at most 80 ps over every register and macro clock pin. The root is
+at the southwest corner and the farthest sinks at the northeast corner, about 430 um away, so the trunk runs on
+M6 and M7. We budget about 200 ps for the trunk and 150 ps for the local levels. Port registers lie within
+50 ps of the mean arrival, from which the port budgets count.
+
+Power
+-----
+
+The macros take 8 x 8 mW + 2 x 6 mW = 76 mW, 121 mA at 0.63 V. The logic's share comes from the activity of
+the bench's workload run. Static IR drop is held to 3% of 0.63 V, 18.9 mV, on VDD and on VSS, measured from the
+block's M9 pins, so the grid from those pins to the farthest macro must stay well under 0.16 ohm (18.9 mV over
+121 mA) before the logic's current is added. In the GPU the drop of the parent grid adds to this one, so 18.9 mV
+is this block's share.
+
+Threshold voltages
+------------------
+
+LVT is the base flavour. SLVT is used only where timing needs it and is at most 28% of instances. RVT is
+allowed for hold and leakage.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Cells
+   * - Synthesis, scan flops and other cells
+     - 47,500
+   * - Added in layout (hold delay on macro pins, port buffers, clock tree, shift-mode hold)
+     - 7,000 to 12,000
+   * - Placed, at ``COMPRESS_PIXELS`` 16
+     - 54,500 to 59,500
+   * - Placed, at ``COMPRESS_PIXELS`` 8 (about 5,000 fewer in the compressor, decompressor and bound logic)
+     - 49,500 to 54,500
+
+These counts are estimates, and they lean towards 8. ``COMPRESS_PIXELS`` is set from the cells counted at the
+first trial placement, to come nearest 50,000 placed instances, and the RTL keeps 16 until then. At 8 the
+compressor needs 8 cycles per tile and a compressed fill holds the banks 8 cycles, while the eviction still
+reads the banks in 4.
+
+
+Model checking
+==============
+
+The miss, replay, eviction and L2 ordering rules are model-checked in Murphi before ``zrop_hazard``,
+``zrop_tags`` and ``zrop_fill_evict`` are written. ``make model`` runs both models outside CI. Each is built at
+the smallest size at which requests collide.
+
+- The message model follows line states, fills, evictions, write-backs and the L2 read-after-write rule as
+  messages. A message that a state does not expect is an error.
+- The pipeline model runs S3 to S7 cycle by cycle, with the in-flight table, parking, per-line replay, victim
+  choice and the bank slots, and only the stalls and bypasses stated above. To reach the case of five tiles
+  competing for one set it needs at least one set of 4 ways and 5 tiles.
+
+Both check ownership (a tile is in at most one line, and a line belongs to one tile), data (every read sees the
+last write of its pixel, in cache or in L2), order (quads sharing a pixel are written in acceptance order, and a
+fill never passes a write-back of its tile) and deadlock (every accepted quad leaves). S1 and S2, the HiZ
+verdict, the compressor and decompressor datapaths, AXI beat timing, the ring and the resets lie outside both
+models and are covered by the bench and the reference model.
+
+.. list-table:: Model results
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - message model
+     - not run yet
+     -
+     -
+     -
+   * - pipeline model
+     - not run yet
+     -
+     -
+     -
+
+Each model's sizes, the choices its writer made where this specification is silent, its results and what it
+leaves out are recorded in this section, and each counterexample becomes a bench test.
