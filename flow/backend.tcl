@@ -1,0 +1,77 @@
+# Settings and helpers of the stages from the clock tree on.
+set backend_threads 4
+
+# CLOCK TREE
+set clock_root_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
+set clock_trunk_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
+set clock_tap_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx12*]
+set clock_macro_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx12*]
+set clock_tree_cells [lsearch -all -inline -not $TECH_CLOCK_BUFFERS BUFx16f*]
+set clock_trunk_layer M6            ;# wire estimate of the trunk
+set clock_trunk_layers M6-M7        ;# every clock net that reaches no register
+set clock_trunk_spacing 120.0       ;# um between repeaters from the port to the centre
+set clock_leaf_fanout 24
+set clock_max_skew 40
+set clock_tree_options {}
+
+# MARGINS
+# Setup margins that repair keeps at each stage, from this block's runs (see the stage margin record).
+set cts_setup_margin 0.0
+set route_setup_margin 0.0
+set hold_margin_backend 0.0
+
+# GLOBAL ROUTE
+set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+
+# DETAILED ROUTE
+set route_iterations 64
+set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# PATH REPORTS
+# Each stage writes its worst setup paths at SS, for the margin and correlation checks.
+proc report_stage_paths {stage} {
+  file mkdir $::build/reports
+  set ends [find_timing_paths -path_delay max -group_path_count $::report_paths -endpoint_path_count 1 -sort_by_slack -scenes ss]
+  set ends [lrange [lsort -real -command compare_slack $ends] 0 [expr {$::report_paths - 1}]]
+  sta::redirect_file_begin $::build/reports/${stage}_paths.rpt
+  sta::report_path_ends $ends
+  sta::redirect_file_end
+
+  set table [open $::build/reports/${stage}_paths.tsv w]
+  puts $table "startpoint\tendpoint\tarrival_ps\tslack_ps"
+  foreach end $ends {
+    puts $table [format "%s\t%s\t%.2f\t%.2f" [get_full_name [get_property $end startpoint]] \
+      [get_full_name [get_property $end endpoint]] [get_property $end arrival] [get_property $end slack]]
+  }
+  close $table
+}
+
+proc compare_slack {first second} {
+  expr {[get_property $first slack] < [get_property $second slack] ? -1 : 1}
+}
+
+# STAGE SUMMARY
+proc report_stage_summary {stage} {
+  set block [ord::get_db_block]
+  set counts {instances 0 hold_cells 0 slvt 0}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    dict incr counts instances
+    if {[string match HB* $name]} {
+      dict incr counts hold_cells
+    }
+    if {[string match *_SL $name]} {
+      dict incr counts slvt
+    }
+  }
+  set report [open $::build/reports/$stage.txt w]
+  puts $report [format "setup WNS (ss)   %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  puts $report [format "setup TNS (ss)   %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $report [format "hold WNS (ff)    %8.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $report [format "hold TNS (ff)    %8.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  dict for {kind count} $counts {
+    puts $report [format "%-16s %8d" $kind $count]
+  }
+  close $report
+  puts [exec cat $::build/reports/$stage.txt]
+}

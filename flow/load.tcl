@@ -1,0 +1,71 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
+source $::env(FLOW_TECH)
+set tech_dir [file dirname $::env(FLOW_TECH)]
+
+set build $::env(FLOW_BUILD)
+set_thread_count $threads
+
+proc read_physical {} {
+  foreach lef [concat $::TECH_LEF $::TECH_CELL_LEFS $::TECH_MACRO_LEFS] {
+    read_lef $lef
+  }
+}
+
+proc open_stage {stage {timing none}} {
+  if {$timing eq "timing"} {
+    read_libraries
+  }
+  read_db $::build/$stage.odb
+  if {$timing eq "timing"} {
+    read_timing
+  }
+}
+
+proc save_stage {stage} {
+  write_db $::build/$stage.odb
+  write_def $::build/$stage.def
+}
+
+# QUERIES
+proc find_macro {master instance} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp "(^|\[./\])$instance\[./\]" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master in $instance, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Both corners are loaded: SS for setup and FF for hold.
+proc read_libraries {} {
+  define_corners ss ff
+  foreach lib [concat $::TECH_LIBS_SS $::TECH_MACRO_LIBS] {
+    read_liberty -corner ss $lib
+  }
+  foreach lib [concat $::TECH_LIBS_FF $::TECH_MACRO_LIBS] {
+    read_liberty -corner ff $lib
+  }
+}
+
+# The SDC brings the clocks, uncertainty and OCV derates.
+proc read_timing {} {
+  set_dont_use $::TECH_DONT_USE
+  read_constraints $::env(FLOW_SDC)
+  source $::layer_rc_tcl
+  source $::tech_dir/layers.tcl
+
+  # The kit gives M8 and M9 no resistance, which stops the power grid analysis.
+  dict for {layer resistance} $::m8_m9_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
