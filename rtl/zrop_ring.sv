@@ -156,7 +156,12 @@ module zrop_ring (
       ADDR_BASE_LO:     read_value = {shadow.base_low, 8'd0};
       ADDR_BASE_HI:     read_value = {24'd0, shadow.base_high};
       ADDR_STATUS:      read_value = {27'd0, shadow.status, shadow.idle};
-      8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C, 8'h0D: read_value = shadow.counters[32 * ring_in_addr[2:0] +: 32];
+      8'h08:            read_value = shadow.counters[31:0];
+      8'h09:            read_value = shadow.counters[63:32];
+      8'h0A:            read_value = shadow.counters[95:64];
+      8'h0B:            read_value = shadow.counters[127:96];
+      8'h0C:            read_value = shadow.counters[159:128];
+      8'h0D:            read_value = shadow.counters[191:160];
       ADDR_WRITES_DONE: read_value = shadow.writes_done;
       default:          read_value = '0;
     endcase
