@@ -7,6 +7,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
+# The timing that placement left, for the stage margins.
+estimate_parasitics -placement
+report_stage_paths 10_detail_place
+
 proc new_buffer {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -76,8 +80,7 @@ lappend trunk_nets $net
 
 set tap_net [new_clock_net clock_tap]
 [$tap findITerm Y] connect $tap_net
-set sinks [$clock_net getITerms]
-foreach iterm $sinks {
+foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] ne $root} {
     $iterm disconnect
     $iterm connect $tap_net
@@ -85,6 +88,13 @@ foreach iterm $sinks {
 }
 puts [format "trunk of %.0f um: root, %d repeaters and the tap, which drives %d registers and clock gates" \
   $length $repeaters [llength [$tap_net getITerms]]]
+
+# The trunk nets are twice as wide and twice as far from their neighbours, for less resistance and
+# coupling over their length.
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
 
 global_connect
 detailed_placement
@@ -106,31 +116,38 @@ report_cts -out_file $build/reports/cts.txt
 # MACROS ON THE LEAVES
 # Each macro gets a buffer of its own beside its clock pin, fed from the input of the nearest leaf
 # buffer, so that it is clocked at the level of the registers. Leaves behind clock gates are skipped.
+# The walk up from a leaf ends at the tap, or at a cell with no input A, which is a clock gate.
 proc ungated {inst} {
-  while {$inst ne "NULL"} {
-    if {[$inst getName] eq "clock_tap"} {
-      return 1
-    }
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+  while {[$inst getName] ne "clock_tap"} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
       return 0
     }
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
   }
-  return 0
+  return 1
 }
 
-set leaves {}
+# Every register is a scan flop once the chains are stitched.
+set drivers {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [lsearch -exact $clock_tree_cells [[[$driver getInst] getMaster] getName]] >= 0} {
-    dict set leaves [[$driver getInst] getName] [$driver getInst]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_tree_cells} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
   }
 }
-set leaves [lmap inst [dict values $leaves] { expr {[ungated $inst] ? $inst : [continue]} }]
+set leaves {}
+foreach inst [dict values $drivers] {
+  if {[ungated $inst]} {
+    lappend leaves $inst
+  }
+}
 
 set macro_buffers 0
 foreach iterm $macro_clocks {
@@ -147,6 +164,9 @@ foreach iterm $macro_clocks {
       set best $distance
       set nearest $leaf
     }
+  }
+  if {$nearest eq ""} {
+    error "no ungated leaf of the clock tree for [$macro getName]"
   }
   set box [$macro getBBox]
   set side [expr {$pin_x - [$box xMin] < [$box xMax] - $pin_x ? -1 : 1}]
@@ -172,7 +192,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin_backend -max_utilization $max_utilization
+repair_timing -hold -hold_margin $backend_hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 

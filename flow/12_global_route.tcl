@@ -22,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin_backend -max_utilization $max_utilization
+repair_timing -hold -hold_margin $backend_hold_margin -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 

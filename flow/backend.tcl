@@ -1,4 +1,3 @@
-# Settings and helpers of the stages from the clock tree on.
 set backend_threads 4
 
 # CLOCK TREE
@@ -12,13 +11,15 @@ set clock_trunk_layers M6-M7        ;# every clock net that reaches no register
 set clock_trunk_spacing 120.0       ;# um between repeaters from the port to the centre
 set clock_leaf_fanout 24
 set clock_max_skew 40
-set clock_tree_options {}
 
 # MARGINS
-# Setup margins that repair keeps at each stage, from this block's runs (see the stage margin record).
-set cts_setup_margin 0.0
-set route_setup_margin 0.0
-set hold_margin_backend 0.0
+# Setup slack that repair keeps at each stage, in ps. Each is the largest loss of slack from that
+# stage to the extracted final layout over the final 500 worst paths of this block's runs, rounded up.
+set cts_setup_margin 55.0
+set route_setup_margin 5.0
+set backend_hold_margin 0.0
+set eco_setup_margin 0.0
+set eco_hold_margin 0.0
 
 # GLOBAL ROUTE
 set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
@@ -28,22 +29,23 @@ set route_iterations 64
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # PATH REPORTS
-# Each stage writes its worst setup paths at SS, for the margin and correlation checks.
+# Each stage writes its worst setup paths at SS and the setup slack of every endpoint, for the
+# margin and correlation checks.
 proc report_stage_paths {stage} {
   file mkdir $::build/reports
-  set ends [find_timing_paths -path_delay max -group_path_count $::report_paths -endpoint_path_count 1 -sort_by_slack -scenes ss]
-  set ends [lrange [lsort -real -command compare_slack $ends] 0 [expr {$::report_paths - 1}]]
-  sta::redirect_file_begin $::build/reports/${stage}_paths.rpt
-  sta::report_path_ends $ends
-  sta::redirect_file_end
-
-  set table [open $::build/reports/${stage}_paths.tsv w]
-  puts $table "startpoint\tendpoint\tarrival_ps\tslack_ps"
+  set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -scenes ss]
+  set table [open $::build/reports/${stage}_endpoints.tsv w]
+  puts $table "endpoint\tslack_ps"
   foreach end $ends {
-    puts $table [format "%s\t%s\t%.2f\t%.2f" [get_full_name [get_property $end startpoint]] \
-      [get_full_name [get_property $end endpoint]] [get_property $end arrival] [get_property $end slack]]
+    puts $table [format "%s\t%.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
   }
   close $table
+
+  set worst [find_timing_paths -path_delay max -group_path_count $::report_paths -endpoint_path_count 1 -sort_by_slack -scenes ss]
+  set worst [lrange [lsort -command compare_slack $worst] 0 [expr {$::report_paths - 1}]]
+  sta::redirect_file_begin $::build/reports/${stage}_paths.rpt
+  sta::report_path_ends $worst
+  sta::redirect_file_end
 }
 
 proc compare_slack {first second} {
@@ -51,17 +53,21 @@ proc compare_slack {first second} {
 }
 
 # STAGE SUMMARY
+# Fill and taps are left out of the cell counts.
 proc report_stage_summary {stage} {
   set block [ord::get_db_block]
-  set counts {instances 0 hold_cells 0 slvt 0}
+  set counts {cells 0 hold_cells 0 slvt_cells 0}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    dict incr counts instances
-    if {[string match HB* $name]} {
+    if {$name in [concat $::TECH_FILL_CELLS $::TECH_TAP_CELL]} {
+      continue
+    }
+    dict incr counts cells
+    if {$name in $::TECH_HOLD_BUFFERS} {
       dict incr counts hold_cells
     }
     if {[string match *_SL $name]} {
-      dict incr counts slvt
+      dict incr counts slvt_cells
     }
   }
   set report [open $::build/reports/$stage.txt w]

@@ -1,0 +1,12 @@
+source [file dirname [info script]]/load.tcl
+source $flow_dir/backend.tcl
+set_thread_count $backend_threads
+
+open_stage 13_detail_route
+
+filler_placement $TECH_FILL_CELLS
+global_connect
+check_placement -verbose
+check_supplies
+
+save_stage 14_fill

@@ -1,0 +1,11 @@
+source [file dirname [file normalize [info script]]]/settings.tcl
+source $::env(FLOW_TECH)
+
+foreach lef [concat $TECH_LEF $TECH_CELL_LEFS $TECH_MACRO_LEFS] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Signal routing over the cells and macros; the supply grid would hide it.
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file normalize $::env(PICTURE_PNG)]
