@@ -1,0 +1,39 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/zrop.toml
+
+include tools/tools.mk
+-include flow/flow.mk
+-include flow/backend.mk
+-include model/model.mk
+
+# FUNCTION
+# The bench and its mutants run as the sign-off command judges them.
+.PHONY: bench mutants
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+
+# REFERENCE MODEL
+.PHONY: model-test
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# CONTINUOUS INTEGRATION
+# Function first, then the flow through global placement, its equivalence with the RTL, the
+# early sign-off of the placed DEF and the floorplan and scan rules.
+.PHONY: ci early equivalence-ci
+ci: model-test mutants flow-ci equivalence-ci early
+
+# The stitched netlist of the flow's last CI stage is proved equal to the RTL.
+equivalence-ci: $(FLOW_DIR)/8_scan_stitch.odb
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/8_scan_stitch.v
+
+early: $(FLOW_DIR)/8_scan_stitch.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/early
