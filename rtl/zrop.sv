@@ -1,6 +1,6 @@
 // Hierarchical-Z depth test unit of one shader cluster.
 module zrop #(
-  parameter int COMPRESS_PIXELS = 16
+  parameter int COMPRESS_PIXELS = 8
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk,
