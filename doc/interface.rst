@@ -365,7 +365,9 @@ passing coverage is 0 is not dispatched. A quad that arrives with coverage 0 is 
 
 The stored image starts from the L2 surface after a core reset (section L2 tile format), and from
 ``CLEAR_DEPTH`` after a clear. A pixel that was cleared and not written since reads as ``CLEAR_DEPTH``, taken
-at the time of the compare, so a change of ``CLEAR_DEPTH`` also changes every pixel that is still cleared.
+at the time of the compare, so a change of ``CLEAR_DEPTH`` also changes every pixel that is still cleared. A
+write-back of the tile (an eviction or a flush) ends the cleared state of its pixels, which then hold the clear
+depth of that moment. The front end therefore changes ``CLEAR_DEPTH`` only just before a clear.
 
 
 HiZ verdicts
@@ -796,10 +798,14 @@ is cleared from both sides.
      - ``ring_out_valid`` at 0
    * - The other domain sees
      - the node keeps forwarding packets. It refuses writes until the core reset has ended as the ring domain
-       sees it, and answers reads with 0 for every register until the first snapshot after the reset, so
-       ``STATUS`` reads not idle
+       sees it, and refuses reads until the first snapshot taken after the reset has arrived
      - a write that the core has already started is applied, or its command runs to the end, but is not
        counted. Writes not yet started are dropped and their drain is withdrawn, so ``rast_ready`` rises again
+
+After either reset the node refuses reads until the first snapshot taken after the reset has arrived, 1 to
+about 4 ``clk_ring`` cycles after the reset ends, so a read never returns a cleared shadow. The core takes no
+FIFO entry in the first 16 ``clk`` cycles after either reset ends, because the ring domain's copy of a reset
+can clear the write pointer up to 4 ``clk_ring`` cycles after the core's copy has ended.
 
 Of the writes in the FIFO when either reset begins, those applied are always the oldest ones, each at most
 once. After a core reset the front end writes its configuration again. After a ring reset it cannot tell which
@@ -859,7 +865,8 @@ Where requests meet
    * - An AXI error and an ``ERROR_CLEAR`` of the same bit in one cycle
      - The bit stays set.
    * - ``CLEAR_DEPTH`` written while tiles are cleared
-     - Those tiles read the new value.
+     - Pixels still cleared read the new value. Tiles written back since the clear keep the depth they were
+       written with.
    * - Core reset during an AXI transfer
      - The transfer is dropped on both sides. The first miss after the reset starts a fresh burst.
    * - Either reset during a FIFO transfer
