@@ -138,7 +138,7 @@ module zrop_dispatch (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(push & ~bypass & (queued == 5'(DEPTH))));
-  assert property (@(posedge clk) disable iff (rst) used <= 5'(CREDITS));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push & ~bypass & (queued == 5'(DEPTH))));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) used <= 5'(CREDITS));
 
 endmodule

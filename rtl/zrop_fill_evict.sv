@@ -1446,12 +1446,12 @@ module zrop_fill_evict #(
 
   // ASSERTIONS
   // Every compressed beat comes before its tile's result, so raw beats are never overwritten.
-  assert property (@(posedge clk) disable iff (rst) !(comp_beat_valid & (evict_state == E_FINISH)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(comp_beat_valid & (evict_state == E_FINISH)));
   // Decompressed pixels arrive only while the fill writer holds the banks.
-  assert property (@(posedge clk) disable iff (rst) !(dec_out_valid & ~((owner == OWNER_FILL) & hold_grant)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(dec_out_valid & ~((owner == OWNER_FILL) & hold_grant)));
   // R beats and B responses answer requests that were made.
-  assert property (@(posedge clk) disable iff (rst) !(rd_valid & (order_count == 4'd0)));
-  assert property (@(posedge clk) disable iff (rst) !(wr_done & (response_count == 5'd0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(rd_valid & (order_count == 4'd0)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(wr_done & (response_count == 5'd0)));
 
   // IDLE
   assign idle = (alloc_state == A_IDLE) & (fill_free == '1) & (evict_state == E_IDLE) & (wb_valid == '0) & ~writes_outstanding & ~maint_busy & (command_state == C_IDLE);

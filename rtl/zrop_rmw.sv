@@ -351,7 +351,7 @@ module zrop_rmw (
 
   // ASSERTIONS
   // A read never overtakes the write of an older quad on the same word.
-  assert property (@(posedge clk) disable iff (rst) !(s4_read & r4_valid & ~r4_skip & ({r4_y, r4_x} == {s4_y, s4_x})));
-  assert property (@(posedge clk) disable iff (rst) !(s4_read & r5_valid & ~r5_skip & ({r5_y, r5_x} == {s4_y, s4_x})));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s4_read & r4_valid & ~r4_skip & ({r4_y, r4_x} == {s4_y, s4_x})));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(s4_read & r5_valid & ~r5_skip & ({r5_y, r5_x} == {s4_y, s4_x})));
 
 endmodule

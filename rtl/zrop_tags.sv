@@ -362,6 +362,6 @@ module zrop_tags (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !(commit_valid & (|commit_duplicate)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(commit_valid & (|commit_duplicate)));
 
 endmodule
