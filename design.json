@@ -29,7 +29,7 @@
   "more_resets": [{"port": "rst_ring_n", "active": "low", "sync": true}],
   "bench": {
     "top": "zrop_tb",
-    "files": ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb_ring_node.sv", "tb/zrop_tb.sv"],
+    "files": ["tb/zrop_tb_pkg.sv", "tb/zrop_tb_ring_node.sv", "tb/zrop_tb_l2.sv", "tb/zrop_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
