@@ -4,7 +4,7 @@ ZROP design review
 
 The review was made on the plan before design work, by reviewers who had no part in it and worked concrete
 cases. Rows SR-1 to SR-6 come from a second review of the plan, and each of their cases failed on the plan as
-then written. The ZROP specification carries every fix. Bench runs are named by their ``test`` argument.
+then written. The ZROP specification carries every fix. Bench runs are named by their ``test`` argument, with the sections of the run that hold the case.
 
 .. list-table::
    :header-rows: 1
@@ -22,27 +22,27 @@ then written. The ZROP specification carries every fix. Bench runs are named by 
      - high
      - Hazard compare on tile and quad word, ignoring coverage. A match in S4 to S7 holds S3 for up to 3
        cycles. No forwarding.
-     - test=hazards, pipeline model
+     - test=hazards (dr01_filled, dr01_cleared), pipeline model
    * - DR-02
      - A miss parked quad P. A later quad D on the same pixel sat in S4 holding for the hazard, while P's replay
        needed S4, so neither moved and ``rast_ready`` stayed low.
      - high
      - Hold only at S3 and only against S4 to S7. A hazard against a parked quad or a filling line parks the
        new quad behind it.
-     - test=hazards, pipeline model
+     - test=hazards (dr02), pipeline model
    * - DR-03
      - Five tiles of one set: four took the ways, the fifth waited for a victim at the head of a global replay
        queue, and quads parked on the four filling lines kept every way ineligible. The unit hung.
      - high
      - Replay in order per line. A quad waiting for a victim never blocks other lines' replays.
-     - test=misses, pipeline model
+     - test=fill_evict (five_tiles), pipeline model
    * - DR-04
      - Only the last group tells whether a tile fits, and ``stage_evict`` takes one 256-bit beat a cycle, so a
        raw eviction held the banks 12 cycles, not 4. Sloped surfaces are often raw.
      - medium
      - 2,048-bit tile buffer. Banks held 4 cycles, raw beats sent from the buffer, raw fills at 8 pixels a
        cycle, staging ports shared in turns.
-     - test=misses, with the bank-hold cycles in its run record
+     - test=fill_evict (bank_hold)
    * - DR-05
      - With LESS, a younger quad was trivially accepted on bounds that an older write was still widening and
        overwrote a nearer depth. A tile evicted after a GREATER pass still read cleared at 0.0 in the store, and
@@ -50,27 +50,27 @@ then written. The ZROP specification carries every fix. Bench runs are named by 
      - high
      - Every quad that writes depth gets the per-pixel compare. A tile whose bound write-back is pending gets
        no verdict.
-     - test=hazards, test=random
+     - test=hazards (dr05a, dr05b)
    * - DR-06
      - A core reset alone with an AR accepted and two W beats sent. Afterwards the old R beats were taken as the
        next fill, the next write-back's beats completed the old burst, and a stale B retired it.
      - high
      - ``rst_n`` is the AXI port's reset, and the L2 side drops its outstanding transactions with it. The HiZ
        store is swept to no verdict.
-     - test=reset_core
+     - test=core_reset (dr06)
    * - DR-07
      - A clear during traffic. A fill issued before it landed after the sweep with pre-clear depths, and an
        eviction in progress wrote old bounds over the cleared entry.
      - high
      - Clear, flush and invalidate drain the unit first.
-     - test=commands
+     - test=commands (dr07_flush, dr07_invalidate, dr07_clear)
    * - DR-08
      - A flush, then a status read one ring cycle later. The node answered idle from a snapshot older than the
        flush, and a new base address reached the core during the write-backs.
      - high
      - Push count in the node, completed count in the shadow. Idle only when the core is idle and both
        counts match.
-     - test=ring
+     - test=commands (dr08)
    * - DR-09
      - A ring reset alone left the core reading stale FIFO entries. A core reset alone replayed old entries
        (a clear among them), lost writes that arrived during it, and left the node's copy of the registers
@@ -78,7 +78,7 @@ then written. The ZROP specification carries every fix. Bench runs are named by 
      - high
      - Either reset clears both FIFO sides and the shadow. Configuration only in the core. Writes refused
        while the FIFO is full or the core is in reset, reads refused while a write is pending.
-     - test=reset_ring, test=reset_core, test=reset_min
+     - test=ring_reset (mid_traffic, fifo_transfer), test=core_reset (stale_clear), test=min_resets
    * - DR-10
      - The sketch stacked the 256 x 128 macros two high. Standing they need 214.8 um against a 162 um core.
        Turned (R90) they need 336 um against 259 um and put the M4 pin edge along M4.
@@ -104,37 +104,37 @@ then written. The ZROP specification carries every fix. Bench runs are named by 
        first had written it.
      - high
      - A replay is compared with S4 to S7 before it enters S4 and held like S3. Other lines' replays go on.
-     - test=hazards, pipeline model
+     - test=hazards (replays_one_word), pipeline model
    * - SR-2
      - Two quads on one new tile, one edge apart. Both missed at the S1 tag compare, and the second allocated a
        second line for the tile.
      - high
      - Tags compared again at S3, lines in allocation or fill included, and the quad counted against its line
        in the same cycle.
-     - test=misses, pipeline model, message model
+     - test=hazards (early_miss_full_table), pipeline model, message model
    * - SR-3
      - A consumed packet (hop 15) was decremented by the next node to 14, refused. A refused one went on
        down to 0 and was taken by a node further on.
      - high
      - Hops 14 and 15 pass every node unchanged. Senders use 0 to 13.
-     - test=ring
+     - test=ring (other_nodes)
    * - SR-4
      - A flush after a clear wrote back only the dirty lines. Tiles untouched since the clear kept their old
        data in L2, and after a core reset they were read back from there.
      - high
      - Flush also writes a clear-depth tile for every entry still cleared and gives that entry the clear
        bounds.
-     - test=commands
+     - test=commands (flush_cleared_tiles)
    * - SR-5
      - ``CONTROL`` turned depth write off while a writing quad was in S5. A younger quad on the same pixel was
        trivially accepted on the old bounds, skipped the cache and was dispatched though it failed against the
        depth just written.
      - high
      - Every ring write, configuration included, drains the unit before it is applied.
-     - test=commands, test=ring
+     - test=commands (config_in_flight)
    * - SR-6
      - A ring reset alone cleared the node's push count but not the core's completed count, so every later
        read was refused. A write popped before the reset then completed and was counted against the new count.
      - high
      - Either reset clears both counts. A completion of an entry popped before the reset is not counted.
-     - test=reset_ring, test=reset_min
+     - test=ring_reset (fifo_transfer), test=min_resets
