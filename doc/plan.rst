@@ -29,8 +29,8 @@ Units
    * - ``zrop_hiz``
      - HiZ store (four macros), HiZ test, bound write-back after an eviction, sweep
    * - ``zrop_tags``
-     - 16 sets of 4 ways. Per line: valid, dirty, 8-bit tag, 16 fast-clear flags, fill state, bound pair,
-       in-flight count. Pseudo-LRU per set
+     - 16 sets of 4 ways. Per line: valid, dirty, 8-bit tag, 16 fast-clear flags, fill state, bound pair.
+       Pseudo-LRU per set
    * - ``zrop_hazard``
      - 16-entry in-flight table with its one-cycle compare, parking, per-line replay
    * - ``zrop_rmw``
@@ -141,7 +141,11 @@ dispatch port.
 
 Both tag compares are needed. The S1 compare only picks bounds for the verdict. A quad one or two places
 behind a miss on the same tile would find no line at S1 and allocate a second line for the tile, so the S3
-compare, which sees lines in allocation, decides.
+compare, which sees lines in allocation, decides. It reads a copy of the set's four ways that every tag update
+keeps current, so no second lookup of the tag store is needed.
+
+The widened bounds and the fast-clear flag update of a quad are written at edge 7. A younger quad of the same
+line that reaches S6 earlier gets them forwarded, so no quad reads stale bounds or flags.
 
 A rejected quad leaves at S3, and so does a quad with no coverage. A trivially accepted quad with depth write
 off takes an in-flight entry and passes S4 to S7 without a bank access, so it keeps its place for the hazard
@@ -162,6 +166,7 @@ compare matches tile and quad index and ignores coverage, because a bank write r
 - A match with a quad in S4 to S7 holds S3 until that quad has left S7, at most 3 cycles.
 - A match with a parked quad, or a hit on a line being allocated or filled, parks the new quad behind it.
 - A full table holds S3.
+- A miss that allocates a line holds S3 for one cycle, so the next quad's tag recheck sees the new line.
 
 We keep the hold and do not forward the S6 and S7 words into S6. The hold costs throughput only for quads on one
 quad word within three places of each other.
@@ -180,7 +185,8 @@ can drain and become eligible.
 Victim choice
 -------------
 
-A line is eligible when it has no parked quads, no fill or allocation in progress and an in-flight count of 0.
+A line is eligible when it has no parked quads, no fill or allocation in progress and no quad of the in-flight
+table on it. The in-flight table is searched for this, so the tags keep no count of their own.
 Among the four ways of the set an invalid way is taken first (lowest index). Otherwise a 3-bit tree
 pseudo-LRU picks the way: the root bit picks a pair and the pair's bit picks a way. If that way is not eligible
 the other way of the pair is tried, then the other pair in its own bit's order. Every quad counted against a
@@ -213,7 +219,9 @@ Fast clear
 
 A clear sets every HiZ entry to cleared. A miss on a cleared tile allocates a line with all 16 fast-clear flags
 set and the clear bounds, and needs no fill, so its quads replay at once. At S6 a flagged quad word takes
-``CLEAR_DEPTH`` (clamped) in place of the bank data. A quad that writes the word clears its flag. The HiZ entry
+``CLEAR_DEPTH`` (clamped) in place of the bank data. A quad that writes the word clears its flag. Its pixels
+that it does not cover stay cleared: they are written with bit 31 set, which no stored depth has, and read as
+``CLEAR_DEPTH`` at S6 and on eviction. The HiZ entry
 stays cleared while the tile is cached and is replaced when the tile is written back.
 
 Eviction
