@@ -435,7 +435,12 @@ module zrop_fill_evict #(
     if ((command_state == C_SCAN_WAIT) & flush_maint_response) begin
       scan_data <= maint_rsp_data;
     end else if ((command_state == C_SCAN_ENTRY) & clear_job_valid & clear_job_take) begin
-      scan_data[32*scan_slot +: 32] <= clear_entry;
+      // Constant slot offsets only, as in the HiZ entry merge
+      for (int s = 0; s < 4; s++) begin
+        if (scan_slot == s[1:0]) begin
+          scan_data[32*s +: 32] <= clear_entry;
+        end
+      end
     end
   end
 

@@ -172,11 +172,14 @@ module zrop_hiz (
 
   assign maint_rsp_data = word_q;
 
-  // Entry write merges one 32-bit slot into the word read before it.
+  // Entry write merges one 32-bit slot into the word read before it. Every slot is written at a
+  // constant offset, because a slice at a variable offset elaborates to a negative shift, which the
+  // simulator gets wrong on the elaborated netlist.
   logic [127:0] merged_word;
   always_comb begin
-    merged_word = word_q;
-    merged_word[32*maint_slot +: 32] = data_q[31:0];
+    for (int s = 0; s < 4; s++) begin
+      merged_word[32*s +: 32] = (maint_slot == s[1:0]) ? data_q[31:0] : word_q[32*s +: 32];
+    end
   end
 
   assign hiz_block = (maint_state == M_READ) | (maint_state == M_WRITE) | sweep_active;
