@@ -1,4 +1,4 @@
-// Two-flop synchronizer for signals that cross into clk.
+// Two-flop synchronizer into the clock of its destination domain.
 module zrop_sync #(
   parameter int WIDTH = 1
 ) (

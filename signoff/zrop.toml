@@ -31,3 +31,34 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.write_gray", "u_ring.read_gray", "u_ring.snapshot_request", "u_ring.snapshot_ack"]
+reason = "Gray pointers of the ring FIFO and the toggles of the status handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stage", "u_rst_core_ring.stage"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously by the system and synchronized into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stage", "u_rst_ring_core.stage"]
+modes = ["func"]
+reason = "the ring reset is asserted asynchronously by the system and synchronized into both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.storage"]
+reason = "FIFO words written in clk_ring and read in clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.snapshot_hold"]
+to = ["u_ring.shadow"]
+reason = "the status snapshot is held in clk and taken into the ring shadow only after the synchronized request toggle"
