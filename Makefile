@@ -37,3 +37,23 @@ equivalence-ci: $(FLOW_DIR)/8_scan_stitch.odb
 
 early: $(FLOW_DIR)/8_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/early
+
+# SIGN-OFF
+# Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the project's own
+# checks on the same build. Runs outside CI.
+FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
+
+.PHONY: signoff own-checks
+signoff: layout views
+	status=0; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/zrop || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
+
+own-checks: layout
+	failed=0; \
+	  $(MAKE) --no-print-directory layout-checks || failed=1; \
+	  $(MAKE) --no-print-directory flow-check || failed=1; \
+	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || failed=1; \
+	  exit $$failed
