@@ -160,6 +160,8 @@ module zrop_fill_evict #(
 
   logic [SLOTS-1:0] wb_valid;
   logic [SLOTS-1:0] wb_staged;
+  logic [SLOTS-1:0] wb_sent;       // issued to AXI, waiting for its B
+  logic             write_slot_ready;
   logic [SLOTS-1:0] wb_fits;
   logic [11:0]      wb_tile [SLOTS];
   logic [2:0]       wb_alloc_pointer;
@@ -692,17 +694,23 @@ module zrop_fill_evict #(
       if (rst) begin
         wb_valid[s] <= 1'b0;
         wb_staged[s] <= 1'b0;
+        wb_sent[s] <= 1'b0;
       end else begin
         if (evict_start & (wb_alloc_pointer == s[2:0])) begin
           wb_valid[s] <= 1'b1;
           wb_staged[s] <= 1'b0;
+          wb_sent[s] <= 1'b0;
         end
         if (evict_finished & (evict_slot == s[2:0])) begin
           wb_staged[s] <= 1'b1;
         end
+        if ((write_state == W_IDLE) & write_slot_ready & (wb_issue_pointer == s[2:0])) begin
+          wb_sent[s] <= 1'b1;
+        end
         if (retire & (wb_retire_pointer == s[2:0])) begin
           wb_valid[s] <= 1'b0;
           wb_staged[s] <= 1'b0;
+          wb_sent[s] <= 1'b0;
         end
       end
     end
@@ -732,8 +740,9 @@ module zrop_fill_evict #(
   end
 
   // Staged slots go out in order, then clear tiles of a flush.
-  logic write_slot_ready;
-  assign write_slot_ready = wb_valid[wb_issue_pointer] & wb_staged[wb_issue_pointer];
+  // With all eight slots sent and no B back, the issue pointer wraps onto a slot that is still valid
+  // and staged, so a slot that has been sent is never sent again.
+  assign write_slot_ready = wb_valid[wb_issue_pointer] & wb_staged[wb_issue_pointer] & ~wb_sent[wb_issue_pointer];
   assign clear_job_take = (write_state == W_IDLE) & ~write_slot_ready & clear_job_valid;
 
   assign wr_req_valid = write_state == W_ADDRESS;
