@@ -2059,6 +2059,184 @@ module zrop_tb;
       rast_gap_pct = 0;
       disp_ready_pct = 100;
       l2_defaults();
+
+      victim_order();
+      refill_during_write_back();
+    endtask
+
+    // PSEUDO-LRU MODEL
+    // The root bit names the pair to replace next, each pair bit the way inside its pair.
+    bit plru_root [16];
+    bit plru_pair [16][2];
+
+    function automatic void plru_point_away(int set, int way);
+      plru_root[set] = way < 2;
+      plru_pair[set][way / 2] = way % 2 == 0;
+    endfunction
+
+    function automatic int plru_victim(int set);
+      int pair;
+      pair = int'(plru_root[set]);
+      return 2 * pair + int'(plru_pair[set][pair]);
+    endfunction
+
+    // Every line of a set is dirty and idle, so the victim of a fifth tile shows as the one write-back on AW.
+    task automatic victim_order();
+      int          resident [16][4];
+      int          written_before [16][4];
+      int          touches [16][$];
+      int          next_tag;
+      logic [31:0] depth;
+
+      start_section("victim_order");
+      set_control(FUNC_LESS, 1'b1, 1'b0);
+      command(CMD_INVALIDATE);
+      depth = 32'h3E00_0000;
+      next_tag = 100;
+
+      // Invalid ways are taken in index order.
+      for (int way = 0; way < 4; way++) begin
+        for (int set = 0; set < 16; set++) begin
+          resident[set][way] = tile_in_set(set, next_tag);
+          plru_point_away(set, way);
+          send_flat(resident[set][way], 0, depth, 4'b0001);
+          depth = depth - 32'd16;
+        end
+        next_tag++;
+      end
+      quiet();
+
+      for (int round = 0; round < 7; round++) begin
+        // Fixed touch orders first, so that each tree bit decides a victim at least once
+        for (int set = 0; set < 16; set++) begin
+          touches[set].delete();
+          case (round)
+            0: touches[set] = '{0, 2};
+            1: touches[set] = '{3};
+            2: touches[set] = '{2, 0};
+            default: begin
+              for (int k = pick(0, 4); k > 0; k--) begin
+                touches[set].push_back(pick(0, 3));
+              end
+            end
+          endcase
+        end
+        for (int step = 0; step < 4; step++) begin
+          for (int set = 0; set < 16; set++) begin
+            if (step < touches[set].size()) begin
+              int way;
+              way = touches[set][step];
+              plru_point_away(set, way);
+              send_flat(resident[set][way], (round * 4 + step) % 15 + 1, depth, 4'b0001);
+              depth = depth - 32'd16;
+            end
+          end
+        end
+        quiet();
+
+        for (int set = 0; set < 16; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            written_before[set][way] = l2.writes_of_tile[resident[set][way]];
+          end
+          send_flat(tile_in_set(set, next_tag), 0, depth, 4'b0001);
+          depth = depth - 32'd16;
+        end
+        quiet();
+
+        for (int set = 0; set < 16; set++) begin
+          int victim;
+          victim = plru_victim(set);
+          for (int way = 0; way < 4; way++) begin
+            int written;
+            written = l2.writes_of_tile[resident[set][way]] - written_before[set][way];
+            if (written != (way == victim ? 1 : 0)) begin
+              fail($sformatf("round %0d set %0d: tile %0d in way %0d written back %0d times, the victim is way %0d",
+                             round, set, resident[set][way], way, written, victim));
+            end
+          end
+          resident[set][victim] = tile_in_set(set, next_tag);
+          plru_point_away(set, victim);
+        end
+        next_tag++;
+      end
+      set_control(FUNC_LESS, 1'b1, 1'b1);
+    endtask
+
+    // Dirty tiles wait for their B responses and are missed again, and no fill may pass its tile's write-back.
+    // The unit has eight write-back and eight fill slots. Each round holds seven write-backs and refills the
+    // tiles in the order of their AW, so the write-back slots move on by seven a round, and over eight rounds
+    // a tile's write-back slot and its fill slot meet at every offset. A last round holds all eight write-backs,
+    // so every write-back slot has been sent and none has its B response.
+    task automatic refill_during_write_back();
+      start_section("refill_during_write_back");
+      set_control(FUNC_LESS, 1'b1, 1'b0);
+      for (int round = 0; round < 9; round++) begin
+        int dirty [$];
+        int clean [$];
+        int order [$];
+        int sorted [$];
+        int reads_before [$];
+        int first_tag;
+
+        // Four dirty tiles in set 2 and three in set 3 (four in the last round), after an invalidate
+        first_tag = 120 + 8 * round;
+        command(CMD_INVALIDATE);
+        set_tiles(dirty, 2, 2, first_tag, 4);
+        for (int tag = first_tag; tag < first_tag + (round == 8 ? 4 : 3); tag++) begin
+          dirty.push_back(tile_in_set(3, tag));
+        end
+        foreach (dirty[i]) begin
+          send_tile_contents(dirty[i], 1'b1, 32'h3D00_0000, 32'h3D80_0000);
+        end
+        quiet();
+
+        // Failing quads evict them and leave clean lines, so the refills below need no eviction.
+        l2.b_hold = 1'b1;
+        set_tiles(clean, 2, 3, first_tag + 4, 4);
+        foreach (clean[i]) begin
+          send_flat(clean[i], 0, DEPTH_ONE, 4'b0001);
+        end
+        wait_sent();
+        wait_l2_outstanding(0, dirty.size(), 3000);
+        cycles(100);
+        foreach (l2.writes_open[i]) begin
+          order.push_back(l2.writes_open[i].tile);
+        end
+        sorted = order;
+        sorted.sort();
+        dirty.sort();
+        if (sorted.size() != dirty.size()) begin
+          fail($sformatf("bench: %0d write-backs outstanding, expected %0d", sorted.size(), dirty.size()));
+        end else begin
+          foreach (dirty[i]) begin
+            if (sorted[i] != dirty[i]) begin
+              fail($sformatf("bench: write-back of tile %0d outstanding, expected tile %0d", sorted[i], dirty[i]));
+            end
+          end
+        end
+
+        foreach (order[i]) begin
+          reads_before.push_back(l2.reads_of_tile[order[i]]);
+          send_flat(order[i], 5, 32'h3C80_0000, 4'b0010);
+        end
+        wait_sent();
+        cycles(300);
+        foreach (order[i]) begin
+          if (l2.reads_of_tile[order[i]] != reads_before[i]) begin
+            fail($sformatf("tile %0d read while its write-back waits for the B response", order[i]));
+          end
+        end
+        l2.b_hold = 1'b0;
+        quiet();
+        foreach (order[i]) begin
+          if (l2.reads_of_tile[order[i]] != reads_before[i] + 1) begin
+            fail($sformatf("tile %0d read %0d times after its write-back, expected once", order[i],
+                           l2.reads_of_tile[order[i]] - reads_before[i]));
+          end
+        end
+      end
+      l2_defaults();
+      set_control(FUNC_LESS, 1'b1, 1'b1);
     endtask
 
     // HAZARDS
@@ -2087,10 +2265,68 @@ module zrop_tb;
       end
     endtask
 
+    // A tile is evicted while a probe quad on it waits in S2 behind a full in-flight table, so the store word
+    // that the probe read in S1 is rewritten with the tile's new bounds before the probe reaches S3. The old
+    // word would reject the probe, which passes on the tile's depths.
+    task automatic stale_store_word();
+      int tile;
+      int others [$];
+      int parked [$];
+
+      start_section("stale_store_word");
+      command(CMD_INVALIDATE);
+      tile = tile_in_set(6, 200);
+      set_tiles(others, 6, 6, 201, 3);
+
+      // Stored bounds of the tile at 0.3, then the tile raised to 0.8 in the cache
+      set_control(FUNC_ALWAYS, 1'b1, 1'b1);
+      for (int q = 0; q < 16; q++) begin
+        send_flat(tile, q, 32'h3E99_999A, 4'b1111);
+      end
+      foreach (others[i]) begin
+        send_flat(others[i], 0, 32'h3E99_999A, 4'b0001);
+      end
+      quiet();
+      command(CMD_FLUSH);
+      for (int q = 0; q < 16; q++) begin
+        send_flat(tile, q, 32'h3F4C_CCCD, 4'b1111);
+      end
+      foreach (others[i]) begin
+        send_flat(others[i], 1, 32'h3E99_999A, 4'b0001);
+      end
+      quiet();
+
+      // Two quads on each of seven missing tiles and two on a fifth tile of set 6 fill the table and the eight
+      // fill slots. The fifth tile evicts the probed one (its least recent way), and a hit waits at S3 with
+      // the probe right behind it.
+      set_control(FUNC_LESS, 1'b1, 1'b1);
+      l2.r_hold = 1'b1;
+      for (int set = 0; set < 8; set++) begin
+        if (set != 6) begin
+          parked.push_back(tile_in_set(set, 205));
+        end
+      end
+      foreach (parked[i]) begin
+        send_flat(parked[i], 0, 32'h3D00_0000, 4'b0001);
+        send_flat(parked[i], 1, 32'h3D00_0000, 4'b0001);
+      end
+      send_flat(tile_in_set(6, 204), 0, 32'h3D00_0000, 4'b0001);
+      send_flat(tile_in_set(6, 204), 1, 32'h3D00_0000, 4'b0001);
+      send_flat(others[0], 2, 32'h3D00_0000, 4'b0001);
+      send_flat(tile, 5, DEPTH_HALF, 4'b1111);
+      wait_sent();
+      cycles(400);
+      l2.r_hold = 1'b0;
+      quiet();
+      l2_defaults();
+    endtask
+
     task automatic test_hazards();
       int tiles [$];
       int misses [$];
       int probes [$];
+
+      stale_store_word();
 
       set_tiles(filler_tiles, 12, 15, 0, 3);
       filler_index = 0;
@@ -2676,6 +2912,82 @@ module zrop_tb;
       end
       quiet();
       check_counters();
+
+      line_bounds();
+    endtask
+
+    // Verdicts on the bounds of all 64 lines. Each phase gives every line the bounds [low, high] around the
+    // clear depth, and the probes lie on a bound or one code beyond it, so a wrong bit of either bound
+    // changes a verdict. Over the phases every bit of both bounds is seen at 0 and at 1 (bit 14 of the
+    // maximum at 0 only in the last phase, bit 15 never at 1).
+    task automatic line_bounds();
+      int          tiles [$];
+      logic [15:0] bounds [3][3];
+      int          rejected_before;
+      int          trivial_before;
+      int          rejected;
+      int          trivial;
+      int          want_rejected;
+      int          want_trivial;
+
+      start_section("line_bounds");
+      bounds = '{'{16'h2AAA, 16'h5555, 16'h4000}, '{16'h5555, 16'h6AAA, 16'h6000},
+                 '{16'h1555, 16'h3AAA, 16'h2000}};
+      set_tiles(tiles, 0, 15, 60, 4);
+      for (int phase = 0; phase < 3; phase++) begin
+        logic [15:0] low;
+        logic [15:0] high;
+        low = bounds[phase][0];
+        high = bounds[phase][1];
+        set_clear_depth({1'b0, bounds[phase][2], 15'd0});
+        command(CMD_CLEAR);
+
+        // Quads 0 and 1 of each tile widen its cleared line to [low, high].
+        set_control(FUNC_ALWAYS, 1'b1, 1'b1);
+        foreach (tiles[i]) begin
+          send_flat(tiles[i], 0, {1'b0, low, 15'd0}, 4'b1111);
+          send_flat(tiles[i], 1, {1'b0, high, 15'd0}, 4'b1111);
+        end
+        quiet();
+
+        // One probe per tile in turn, 64 quads apart, on quads still cleared
+        set_control(FUNC_LESS, 1'b0, 1'b1);
+        read_counter(REG_QUADS_REJECTED, rejected_before);
+        read_counter(REG_QUADS_TRIVIAL, trivial_before);
+        want_rejected = 0;
+        want_trivial = 0;
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [15:0] code;
+          case (kind)
+            0: code = high - 16'd1;
+            1: code = high;
+            2: code = low - 16'd1;
+            default: code = low;
+          endcase
+          foreach (tiles[i]) begin
+            quad_t quad;
+            int    result;
+            quad = make_quad(tiles[i], 2 + kind, {1'b0, code, 15'd0}, {1'b0, code, 15'd0}, {1'b0, code, 15'd0},
+                             {1'b0, code, 15'd0}, 4'b1111);
+            result = verdict(FUNC_LESS, 1'b1, quad, low, high);
+            if (result == 1) begin
+              want_rejected++;
+            end
+            if (result == 2) begin
+              want_trivial++;
+            end
+            send(quad);
+          end
+        end
+        quiet();
+        read_counter(REG_QUADS_REJECTED, rejected);
+        read_counter(REG_QUADS_TRIVIAL, trivial);
+        if (rejected - rejected_before != want_rejected || trivial - trivial_before != want_trivial) begin
+          fail($sformatf("lines at [%h, %h]: rejected %0d trivial %0d, expected %0d %0d", low, high,
+                         rejected - rejected_before, trivial - trivial_before, want_rejected, want_trivial));
+        end
+      end
+      set_control(FUNC_LESS, 1'b1, 1'b1);
     endtask
 
     // COMMANDS
@@ -3057,6 +3369,78 @@ module zrop_tb;
       quiet();
       check_counters();
       ring_background_pct = 0;
+
+      idle_in_stream();
+    endtask
+
+    // A quad is between the input and the dispatch queue from its accept edge to edge 7, so with accepts at
+    // most 6 cycles apart STATUS never reads idle. The stream is of trivially accepted quads with depth write
+    // off, which pass S4 to S7 without a bank access.
+    task automatic idle_in_stream();
+      int          tiles [$];
+      longint      accepts [$];
+      real         answered [$];
+      logic [31:0] answers [$];
+      bit          streaming;
+      int          checked;
+
+      start_section("idle_in_stream");
+      set_control(FUNC_ALWAYS, 1'b0, 1'b1);
+      region(tiles, 24, 24, 4, 1);
+      streaming = 1'b1;
+      fork
+        begin
+          for (int i = 0; i < 600; i++) begin
+            send_flat(tiles[i % 4], (i / 4) % 16, 32'h3F00_0000, 4'b1111);
+            wait_sent();
+            accepts.push_back(last_accept_cycle);
+            cycles(chance(80) ? 4 : 3);
+          end
+          streaming = 1'b0;
+        end
+        begin
+          logic [31:0] value;
+          while (streaming) begin
+            ring_read(REG_STATUS, value);
+            answered.push_back($realtime);
+            answers.push_back(value);
+          end
+        end
+      join
+      quiet();
+
+      // The answer was formed two ring cycles before it came back, from a snapshot at most 8 ring cycles old.
+      // A cycle counts as busy when a quad accepted up to 5 cycles earlier is still on its way.
+      checked = 0;
+      foreach (answers[i]) begin
+        longint oldest;
+        longint newest;
+        int     k;
+        bit     busy;
+        oldest = longint'((answered[i] - 12.0 * ring_period) / clk_period);
+        newest = longint'((answered[i] - 2.0 * ring_period) / clk_period);
+        busy = 1'b1;
+        k = 0;
+        for (longint c = oldest; c <= newest; c++) begin
+          while (k + 1 < accepts.size() && accepts[k + 1] <= c) begin
+            k++;
+          end
+          if (accepts.size() == 0 || accepts[k] > c || c - accepts[k] > 5) begin
+            busy = 1'b0;
+          end
+        end
+        if (busy) begin
+          checked++;
+          if (answers[i][0]) begin
+            fail($sformatf("STATUS reads %h, idle, while quads were in flight", answers[i]));
+          end
+        end
+      end
+      note($sformatf("%0d STATUS reads inside the stream", checked));
+      if (checked < 10) begin
+        fail($sformatf("bench: only %0d STATUS reads fell inside the stream", checked));
+      end
+      set_control(FUNC_LESS, 1'b1, 1'b1);
     endtask
 
     // RESETS
