@@ -572,10 +572,10 @@ reported:
      - random traffic only
    * - Fill waits for the write-back (pipeline)
      - Tile T is refilled while its write-back is outstanding, and written back twice
-     - fill_evict (five_tiles), random traffic
+     - fill_evict (refill_during_write_back, five_tiles)
    * - Fill waits for the write-back (messages)
      - T is written, evicted and missed again, the read is served before the write, and the fill is stale
-     - fill_evict (five_tiles), random traffic
+     - fill_evict (refill_during_write_back, five_tiles)
    * - Per-line replay order
      - With global order the oldest parked quad waits for a victim, every line has parked quads behind it,
        and a full table holds S3 (2 ways, 3 tiles, 4 entries)
