@@ -74,10 +74,20 @@ set_input_delay {*}$ring_edge -max $ring_budget -add_delay [get_ports {scan_en t
 set_input_delay {*}$ring_edge -min 0 -add_delay [get_ports {scan_en test_mode}]
 
 # RESETS
-# Both resets are asserted asynchronously and enter each clock domain through a reset synchronizer,
-# so they carry a bound of one core period in place of a budget.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n rst_ring_n}]
-# Hold has no meaning against an asynchronous edge; the bound above stays.
+# Both resets are asserted asynchronously and enter each clock domain through a reset synchronizer.
+# Each carries the budget of a port of its own clock, so that the first flops of its synchronizers
+# are timed.
+set reset_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$core_edge -max $reset_budget [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
+set_input_delay {*}$ring_edge -max $ring_budget [get_ports rst_ring_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports rst_ring_n]
+
+# Each reset is bounded by its budget and one core period, which also covers its way into the
+# synchronizers of the other clock.
+set_max_delay -ignore_clock_latency [expr {$reset_budget + $core_period}] -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {$ring_budget + $core_period}] -from [get_ports rst_ring_n]
+# Hold has no meaning against an asynchronous edge; the bounds above stay.
 set_false_path -hold -from [get_ports {rst_n rst_ring_n}]
 
 # CROSSINGS

@@ -1,15 +1,16 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 open_stage 10_detail_place timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# The timing that placement left, for the stage margins.
+# The timing that placement left, for the stage margins. It is read with the clock gates' modelled
+# advance, which the tree then replaces.
 estimate_parasitics -placement
 report_stage_paths 10_detail_place
+unmodel_gate_clocks
 
 proc new_buffer {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -18,6 +19,7 @@ proc new_buffer {master name x y} {
   return $inst
 }
 
+# Nets never take the name of a cell, which a parasitics reader could not tell apart.
 proc new_clock_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -64,7 +66,7 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set share [expr {double($index) / ($repeaters + 1)}]
   set repeater [new_buffer $clock_trunk_cell clock_trunk_$index \
     [expr {$root_x + $share * ($tap_x - $root_x)}] [expr {$root_y + $share * ($tap_y - $root_y)}]]
-  set net [new_clock_net clock_trunk_$index]
+  set net [new_clock_net clock_trunk_net_$index]
   [$driver findITerm Y] connect $net
   [$repeater findITerm A] connect $net
   lappend trunk_cells $repeater
@@ -72,13 +74,13 @@ for {set index 1} {$index <= $repeaters} {incr index} {
   set driver $repeater
 }
 set tap [new_buffer $clock_tap_cell clock_tap $tap_x $tap_y]
-set net [new_clock_net clock_trunk_end]
+set net [new_clock_net clock_trunk_net_end]
 [$driver findITerm Y] connect $net
 [$tap findITerm A] connect $net
 lappend trunk_cells $tap
 lappend trunk_nets $net
 
-set tap_net [new_clock_net clock_tap]
+set tap_net [new_clock_net clock_tap_net]
 [$tap findITerm Y] connect $tap_net
 foreach iterm [$clock_net getITerms] {
   if {[$iterm getInst] ne $root} {
@@ -191,13 +193,28 @@ set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $backend_hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $cts_setup_margin -few_cells
+repair_timing -hold -hold_margin $backend_hold_margin -hold_missed_only -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage_paths 11_cts
 report_stage_summary 11_cts
+
+# ADVANCE OF THE CLOCK GATES
+# Mean clock arrival at the registers less that at the gates, which the placement stages model.
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / max(1, [llength $pins])}]
+}
+set advance [expr {[mean_arrival [all_registers -clock clk -clock_pins]] - [mean_arrival [gate_pins CLK]]}]
+set report [open $build/reports/11_cts.txt a]
+puts $report [format "gate advance     %8.1f ps (placement models %.1f)" $advance $clock_gate_advance]
+close $report
+puts [format "clock gates are clocked %.1f ps ahead of the registers" $advance]
 
 save_stage 11_cts

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 # Port budgets count from the mean arrival of the built tree.
 set ::clock_tree_built 1
@@ -21,8 +20,8 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $backend_hold_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $route_setup_margin -few_cells
+repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 open_stage 13_detail_route
 

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 set ::clock_tree_built 1
 open_stage 14_fill timing

@@ -1,6 +1,5 @@
 source [file dirname [info script]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 # One view a session: a timing model written with several corners loaded would take the slow
 # corner's clock-to-output at every corner.

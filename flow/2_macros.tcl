@@ -46,8 +46,12 @@ set stage_y [on_track $stage_y]
 
 # West to east: input stage, hiz0|hiz1 hiz2|hiz3, hazard and tags, bank0|bank1 bank2|bank3, dispatch.
 # In each pair the first is mirrored (pins east) and the second is not (pins west), so the pin
-# edges face a shared channel and the backs of neighbouring pairs abut.
-set group_width [expr {4 * $ram_width + 2 * $pair_channel}]
+# edges face a shared channel. The backs of neighbouring pairs stand a small gap apart, because the
+# router finds abutting obstructions too near; the gap lies inside both halos, so it has no rows.
+set group_width [expr {4 * $ram_width + 2 * $pair_channel + $pair_gap}]
+if {$pair_gap >= 2 * $macro_halo} {
+  error "a gap of $pair_gap um between pairs would hold rows too narrow for taps"
+}
 set middle [expr {$core_right - $core_left - $west_strip - $east_strip - 2 * $group_width}]
 if {$middle < $min_row_width + 2 * $macro_halo} {
   error "the middle strip between the HiZ and bank macros is only $middle um wide"
@@ -57,7 +61,7 @@ proc place_group {macros x y} {
   foreach {first second} $macros {
     place $first $x $y MY
     place $second [expr {$x + $::ram_width + $::pair_channel}] $y R0
-    set x [expr {$x + 2 * $::ram_width + $::pair_channel}]
+    set x [expr {$x + 2 * $::ram_width + $::pair_channel + $::pair_gap}]
   }
 }
 

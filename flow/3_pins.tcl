@@ -3,13 +3,16 @@ source [file dirname [info script]]/load.tcl
 open_stage 2_macros
 set block [ord::get_db_block]
 
-# The AXI pins keep off the north edge above the staging pair, where no port register can stand.
+# The AXI pins stand over the staging pair, which holds the read and write data, and reach past it
+# on both sides, where their port registers stand along the north edge.
 set west_box [[find_macro fakeram7_64x256 stage_fill] getBBox]
 set east_box [[find_macro fakeram7_64x256 stage_evict] getBBox]
-set keep_out [list [um [expr {min([$west_box xMin], [$east_box xMin])}]] [um [expr {max([$west_box xMax], [$east_box xMax])}]]]
+set core [$block getCoreArea]
+set north_span [list [expr {max([um [$core xMin]] + 2.0, [um [expr {min([$west_box xMin], [$east_box xMin])}]] - $axi_pin_flank)}] \
+  [expr {min([um [$core xMax]] - 2.0, [um [expr {max([$west_box xMax], [$east_box xMax])}]] + $axi_pin_flank)}]]
 
 exec python3 $flow_dir/pins.py --def $build/2_macros.def --core-margin $core_margin \
-  --north-keep-out {*}$keep_out --horizontal-layer $pin_layer_horizontal --vertical-layer $pin_layer_vertical \
+  --north-span {*}$north_span --horizontal-layer $pin_layer_horizontal --vertical-layer $pin_layer_vertical \
   --corner-offset $corner_pin_offset --scan-chains $scan_chains --ring-chain $scan_ring_chain > $build/pins.tcl
 source $build/pins.tcl
 

@@ -162,6 +162,9 @@ proc port_net {name} {
   return [$bterm getNet]
 }
 
+set gate_master [[ord::get_db] findMaster $scan_out_gate_cell]
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set gate_enables {}
 foreach entry $chains {
   lassign $entry chain clock order
   set previous [port_net "scan_in\[$chain\]"]
@@ -174,24 +177,39 @@ foreach entry $chains {
     set previous [$qn getNet]
   }
 
-  # The port's net takes over the last flop's output net, in place of the constant that the RTL ties to it.
+  # A gate takes the place of the constant that the RTL ties to the port. It passes the last flop
+  # while scan_en is high and drives 0 in functional operation, as the RTL does, because the last
+  # flop has no reset and would leave the port unknown after one. A buffer of its own drives the
+  # port, since the port buffering of the repair stage passes over an output that is constant in
+  # functional operation.
   set out [port_net "scan_out\[$chain\]"]
   set old_drivers {}
   foreach iterm [$out getITerms] {
     lappend old_drivers [$iterm getInst]
     $iterm disconnect
   }
-  foreach iterm [$previous getITerms] {
-    $iterm connect $out
-  }
-  odb::dbNet_destroy $previous
+  set last [lindex $order end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_out_gate_net_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm Y] connect $gated
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $out
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  $buffer setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [[$block getCoreArea] yMin]
+  $buffer setPlacementStatus PLACED
+  lappend gate_enables [concat [centre $last] [$gate findITerm B]]
   foreach inst $old_drivers {
     remove_dead $inst
   }
 }
 
 # SCAN ENABLE TREE
-# Every SE pin and the clock gates' test enables hang on a tree of buffers clustered by place.
+# Every SE pin, the clock gates' test enables and the scan output gates hang on a tree of buffers
+# clustered by place.
 proc cluster {items fanout} {
   set groups [expr {([llength $items] + $fanout - 1) / $fanout}]
   set box [[ord::get_db_block] getCoreArea]
@@ -220,6 +238,7 @@ foreach entry $chains {
     lappend loads [concat [centre $inst] [$inst findITerm SE]]
   }
 }
+lappend loads {*}$gate_enables
 
 set level 0
 while {[llength $loads] > $scan_enable_fanout} {
@@ -229,7 +248,7 @@ while {[llength $loads] > $scan_enable_fanout} {
   foreach group [cluster $loads $scan_enable_fanout] {
     set name "scan_enable_${level}_$index"
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "scan_enable_net_${level}_$index"]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0

@@ -1,5 +1,3 @@
-set backend_threads 4
-
 # CLOCK TREE
 set clock_root_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
 set clock_trunk_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
@@ -13,11 +11,17 @@ set clock_leaf_fanout 24
 set clock_max_skew 40
 
 # MARGINS
-# Setup slack that repair keeps at each stage, in ps. Each is the largest loss of slack from that
-# stage to the extracted final layout over the final 500 worst paths of this block's runs, rounded up.
-set cts_setup_margin 55.0
-set route_setup_margin 5.0
-set backend_hold_margin 0.0
+# Setup slack that repair keeps at each stage, in ps. Each covers the largest loss of slack from that
+# stage to the extracted final layout over the final 500 worst paths of this block's runs (110 and
+# 62 ps), rounded up; the placement margin is in the flow settings. Repair after placement changes
+# only the cells of paths under the margin, so slack that a stage reports is not given away later.
+set cts_setup_margin 120.0
+set route_setup_margin 55.0
+
+# Hold repair from the tree on mends only the ends under these margins. Padding beyond them put
+# delay cells on paths with setup slack to spare, and that slack was then lost.
+set backend_hold_margin 3.0
+set route_hold_margin 12.0
 set eco_setup_margin 0.0
 set eco_hold_margin 0.0
 

@@ -12,13 +12,13 @@ OPENROAD ?= openroad
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place
 FLOW_TECH_DIR = $(patsubst %/,%,$(dir $(FLOW_TECH)))
-FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/checks.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
+FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/checks.tcl flow/layer_rc.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) /opt/signoff/sdc.tcl
 FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) FLOW_TECH=$(FLOW_TECH) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RTL=$(FLOW_RTL)
 
 flow_inputs.1_floorplan := $(FLOW_NETLIST)
 flow_inputs.3_pins := flow/pins.py
-flow_inputs.7_global_place := $(FLOW_CONSTRAINTS)
+flow_inputs.7_global_place := $(FLOW_CONSTRAINTS) flow/rtl_instances.py $(RTL_FILES)
 flow_inputs.8_scan_stitch := $(FLOW_CONSTRAINTS) flow/rtl_instances.py $(RTL_FILES)
 flow_inputs.9_repair := $(FLOW_CONSTRAINTS)
 flow_inputs.10_detail_place := $(FLOW_CONSTRAINTS)

@@ -61,11 +61,38 @@ proc read_libraries {} {
 proc read_timing {} {
   set_dont_use $::TECH_DONT_USE
   read_constraints $::env(FLOW_SDC)
-  source $::layer_rc_tcl
+  source [file join $::flow_dir $::layer_rc_file]
   source $::tech_dir/layers.tcl
 
   # The kit gives M8 and M9 no resistance, which stops the power grid analysis.
   dict for {layer resistance} $::m8_m9_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
+
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    model_gate_clocks
+  }
+}
+
+# CLOCK GATES BEFORE THE TREE
+# The gates' clock pins are timed ahead of the ideal clock by the tree's advance, and their outputs
+# are given the ideal clock again, so that the registers behind them keep it.
+proc gate_pins {pin} {
+  set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+  return [get_pins -quiet -of_objects $gates -filter "lib_pin_name == $pin"]
+}
+
+proc model_gate_clocks {} {
+  if {[llength [gate_pins CLK]] == 0} {
+    return
+  }
+  set_clock_latency [expr {-$::clock_gate_advance}] [gate_pins CLK]
+  set_clock_latency 0 [gate_pins GCLK]
+}
+
+proc unmodel_gate_clocks {} {
+  if {[llength [gate_pins CLK]] == 0} {
+    return
+  }
+  unset_clock_latency [concat [gate_pins CLK] [gate_pins GCLK]]
 }

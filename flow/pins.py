@@ -52,8 +52,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--core-margin", type=float, required=True)
-    parser.add_argument("--north-keep-out", type=float, nargs=2, required=True,
-                        help="x span of the north edge left free, above the staging pair")
+    parser.add_argument("--north-span", type=float, nargs=2, required=True,
+                        help="x span of the north edge that the AXI pins take, over the staging pair")
     parser.add_argument("--horizontal-layer", required=True)
     parser.add_argument("--vertical-layer", required=True)
     parser.add_argument("--corner-offset", type=float, required=True)
@@ -75,9 +75,9 @@ def main():
     east = group(ports, "disp_valid", "disp_ready", "disp_x", "disp_y", "disp_coverage", "disp_prim")
     east_y = spread(east, core_bottom + 0.3 * height, core_top - 0.3 * height)
 
-    # NORTH: AXI, clear of the staging pair
+    # NORTH: AXI, read data over the fill buffer and write data over the eviction buffer
     north = group(ports, "axi_ar", "axi_r", "axi_aw", "axi_w", "axi_b")
-    north_x = spread(north, core_left + 2.0, args.north_keep_out[0] - 2.0)
+    north_x = spread(north, *args.north_span)
 
     # SOUTH: clock and reset at the corner, ring, test
     ring_chain = (f"scan_in[{args.ring_chain}]", f"scan_out[{args.ring_chain}]")

@@ -1,6 +1,6 @@
 # ALL STAGES
 set design zrop
-set threads 6
+set threads 8
 set supply_nets {VDD VSS}
 
 # FLOORPLAN
@@ -21,6 +21,7 @@ set macro_masters {fakeram_256x128 fakeram7_64x256}
 set macro_count 10
 set macro_halo 2.0              ;# no rows this close to a macro
 set pair_channel 20.0           ;# between the pin edges of a mirrored pair
+set pair_gap 1.0                ;# between the backs of neighbouring pairs, inside both halos
 set west_strip 17.0             ;# input stage, west of hiz0
 set east_strip 17.0             ;# dispatch queue, east of bank3
 set min_row_width 14.0          ;# narrower rows get no taps and are cut away
@@ -37,13 +38,15 @@ set hold_strip_fill 0.8         ;# share of the strip that the delay cells may t
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set corner_pin_offset 1.0       ;# clk and rst_n from the southwest corner
+set axi_pin_flank 30.0          ;# AXI pins reach this far beyond the staging pair on each side
 
 # ROUTING LAYERS
 # The technology set-up's layers file sets them; signals stay at or below this layer.
 set top_signal_layer M7
 
 # WIRE ESTIMATES
-set layer_rc_tcl $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# Per-layer R and C taken from extraction of this block's routed layout, in the flow folder.
+set layer_rc_file layer_rc.tcl
 set m8_m9_resistance {M8 8.4e-3 M9 8.9e-3}   ;# ohm per square, from the extraction rules
 
 # TAPS
@@ -68,12 +71,31 @@ set scan_twin_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set sync_modules {zrop_sync zrop_reset_sync}
 set scan_enable_fanout 24
 set scan_enable_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}   ;# leaves, then upper levels
+set scan_out_gate_cell AND2x2_ASAP7_75t_L   ;# scan_out driven low while scan_en is low
+
+# PORT REGISTERS AND EDGE UNITS
+# Registers next to a port, and the units that the floorplan puts at an edge, are held in regions
+# along that edge: a strip of this depth, filled to at most this share by its group.
+set edge_region_depth 12.0
+set edge_region_fill 0.5
+set south_units {zrop_ring zrop_regs zrop_reset_sync}
+set east_units {zrop_dispatch}
 
 # GLOBAL PLACEMENT
 set place_density 0.62
 
+# The tree clocks the clock gates this much ahead of the registers, from the gate's own delay and
+# the branch behind it (mean over the gates of the clock tree stage's report). Until the tree is
+# built their clock pins are timed that early, so that placement repairs the enables.
+set clock_gate_advance 60.0
+
 # REPAIR
-set setup_margin 0.0
+set port_buffer_cell BUFx4_ASAP7_75t_L
+set input_delay_cell HB2xp67_ASAP7_75t_L
+
+# Placement loses up to 164 ps to the final layout on this block, most of it at clock gate enables,
+# because the tree moves gates up to 120 um towards its root. The margin covers that.
+set setup_margin 180.0
 set hold_margin 0.0
 set max_utilization 80
 set report_paths 500

@@ -318,6 +318,11 @@ def check_chains(report, design, chains_file, sync_patterns, lef_pins, settings)
         inputs = [p for p, d in lef_pins[master].items() if d == "INPUT"]
         if re.match(r"(BUF|INV|HB)", master) and len(inputs) == 1:
             return source(pin_of.get((driver, inputs[0])), depth + 1)
+        # A scan output gate passes its other input while scan_en is high.
+        if re.match(r"AND2x", master) and len(inputs) == 2:
+            enables = [p for p in inputs if source(pin_of.get((driver, p)), depth + 1) == ("PIN", "scan_en")]
+            if len(enables) == 1:
+                return source(pin_of.get((driver, next(p for p in inputs if p not in enables))), depth + 1)
         output = next(p for p, d in lef_pins[master].items() if d == "OUTPUT")
         return (driver, output)
 

@@ -22,7 +22,7 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $layer_rc_tcl
+source [file join $script_dir .. flow $layer_rc_file]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
 } else {

@@ -3,6 +3,8 @@
 import argparse
 import collections
 import csv
+import hashlib
+import math
 import os
 import re
 import shlex
@@ -12,7 +14,9 @@ import sys
 import numpy as np
 
 LIMIT_PCT = 5.0
-LEAST_LENGTH_SHARE = 0.01  # layers with less of the wire carry too little to fit
+LEAST_LENGTH_SHARE = 0.01  # layers with less of the wire carry too little to judge
+SEGMENT_LEAST_UM = 0.03  # shorter resistors are vias and pin contacts
+SEGMENT_LEAST_MATCH = math.log(1.5)  # a resistor whose ohms per um lie further from every layer's is a contact
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_correlation.tcl")
 
 
@@ -26,13 +30,13 @@ def run(command, step, args, log):
 
 
 def layer_rc_file(settings):
-    """The flow's file of set_layer_rc lines, as its settings name it."""
+    """The flow's file of set_layer_rc lines, which its settings name in the flow folder."""
     with open(settings) as text:
         for line in text:
-            found = re.match(r"\s*set\s+layer_rc_tcl\s+(\S+)", line)
+            found = re.match(r"\s*set\s+layer_rc_file\s+(\S+)", line)
             if found:
-                return expand(found.group(1))
-    sys.exit(f"{settings} sets no layer_rc_tcl")
+                return os.path.join(os.path.dirname(os.path.abspath(settings)), expand(found.group(1)))
+    sys.exit(f"{settings} sets no layer_rc_file")
 
 
 def expand(path):
@@ -57,8 +61,9 @@ def layer_values(layer_rc, values=None):
 
 
 def routed_lengths(def_file):
-    """{net: {layer: um}} of the regular wiring of a DEF."""
+    """{net: {layer: um}} of the regular wiring of a DEF, and the set of its clock nets."""
     lengths = collections.defaultdict(collections.Counter)
+    clocks = set()
     units = None
     net = None
     inside = False
@@ -71,23 +76,28 @@ def routed_lengths(def_file):
                 inside = True
             elif line.startswith("END NETS"):
                 break
-            elif not inside or not words:
+            if not inside or not words:
                 continue
-            elif words[0] == "-":
+            if words[0] == "-":
                 net = words[1].replace("\\", "")
-            elif words[0] == "+" and len(words) > 2 and words[1] in ("ROUTED", "FIXED", "COVER"):
+            if "USE" in words[:-1] and words[words.index("USE") + 1] == "CLOCK":
+                clocks.add(net)
+            if words[0] == "+" and len(words) > 2 and words[1] in ("ROUTED", "FIXED", "COVER"):
                 add_segments(lengths[net], words[2], words[3:], units)
             elif words[0] == "NEW" and len(words) > 1:
                 add_segments(lengths[net], words[1], words[2:], units)
     if units is None or not lengths:
         sys.exit(f"{def_file}: no units or no routed nets")
-    return lengths
+    return lengths, clocks
 
 
 def add_segments(net, layer, words, units):
-    """Adds the length of a DEF routing statement's points, and its via as V1 to V8 above the layer."""
+    """Adds the length of a DEF routing statement's points, and its via as V1 to V8, named by the lower
+    of the two layers that it joins (VIA23 is V2), else taken to lead up from the statement's layer."""
     points = []
     index = 0
+    while index < len(words) and words[index] in ("TAPER", "TAPERRULE", "STYLE"):
+        index += 1 if words[index] == "TAPER" else 2
     while index + 3 < len(words) and words[index] == "(":
         close = words.index(")", index)
         x, y = words[index + 1], words[index + 2]
@@ -97,7 +107,8 @@ def add_segments(net, layer, words, units):
     for (x0, y0), (x1, y1) in zip(points, points[1:]):
         net[layer] += (abs(x1 - x0) + abs(y1 - y0)) / units
     if index < len(words) and words[index] not in ("RECT", ";", "+", "VIRTUAL", "MASK"):
-        net["V" + layer[1:]] += 1
+        joined = re.match(r"VIA(\d)(\d)$", words[index])
+        net["V" + (min(joined.groups()) if joined else layer[1:])] += 1
 
 
 def spef_totals(spef):
@@ -131,6 +142,107 @@ def spef_totals(spef):
     if len(scale) != 2 or not capacitance:
         sys.exit(f"{spef}: no units or no nets")
     return capacitance, resistance
+
+
+def layer_capacitance(spef, skipped, flow_values):
+    """Extracted capacitance and wire length per layer, over the nets not in skipped, from a SPEF with
+    node coordinates and one resistor for each segment. A segment's layer follows from its direction
+    and its resistance per length, nearest to the flow's value of a layer of that direction (odd
+    layers run vertically); resistors far from every layer's value join a pin to its wire. Each node's capacitance, ground and coupling, goes to the segments that
+    meet at it, by their length. Returns the two counters and the capacitance that no segment took."""
+    names, scale = {}, {}
+    capacitance, length = collections.Counter(), collections.Counter()
+    unplaced = 0.0
+    net, section = None, None
+    places, nodes, resistors = {}, collections.Counter(), []
+
+    def share_out():
+        nonlocal unplaced
+        if net is None or net in skipped:
+            return
+        meeting = collections.defaultdict(list)
+        for first, second, ohms in resistors:
+            if first not in places or second not in places:
+                continue
+            (x0, y0), (x1, y1) = places[first], places[second]
+            span = abs(x1 - x0) + abs(y1 - y0)
+            if span < SEGMENT_LEAST_UM:
+                continue
+            vertical = abs(y1 - y0) > abs(x1 - x0)
+            distance, layer = min((abs(math.log(ohms / span / values[0])), name) for name, values in flow_values.items()
+                                  if re.fullmatch(r"M\d", name) and (int(name[1:]) % 2 == 1) == vertical and values[0] > 0)
+            if distance > SEGMENT_LEAST_MATCH:
+                continue
+            length[layer] += span
+            meeting[first].append((layer, span))
+            meeting[second].append((layer, span))
+        for node, value in nodes.items():
+            segments = meeting.get(node)
+            if not segments:
+                unplaced += value
+                continue
+            total = sum(span for _, span in segments)
+            for layer, span in segments:
+                capacitance[layer] += value * span / total
+
+    with open(spef) as text:
+        for line in text:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("*C_UNIT", "*R_UNIT"):
+                scale[words[0]] = float(words[1]) * {"FF": 1.0, "PF": 1e3, "OHM": 1.0, "KOHM": 1e3}[words[2].upper()]
+            elif words[0] == "*NAME_MAP":
+                section = "names"
+            elif section == "names" and len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+            elif words[0] == "*D_NET":
+                share_out()
+                net = names.get(words[1], words[1]).replace("\\", "")
+                places, nodes, resistors, section = {}, collections.Counter(), [], None
+            elif words[0] in ("*CONN", "*CAP", "*RES"):
+                section = words[0]
+            elif words[0] == "*END":
+                section = None
+            elif section == "*CONN" and "*C" in words:
+                at = words.index("*C")
+                places[words[1]] = (float(words[at + 1]), float(words[at + 2]))
+            elif section == "*CAP" and len(words) in (3, 4):
+                # A coupling capacitor may name the other net's node first.
+                node = words[1] if len(words) == 3 or words[1] in places else words[2]
+                nodes[node] += float(words[-1]) * scale["*C_UNIT"]
+            elif section == "*RES" and len(words) == 4:
+                resistors.append((words[1], words[2], float(words[3]) * scale["*R_UNIT"]))
+        share_out()
+    if len(scale) != 2 or not length:
+        sys.exit(f"{spef}: no units, or no node places to share the capacitance by")
+    return capacitance, length, unplaced
+
+
+def nonnegative_fit(matrix, totals):
+    """Least squares with every value at 0 or above (Lawson and Hanson), on the normal equations,
+    since a via layer that few nets use can otherwise take a negative resistance."""
+    gram = matrix.T @ matrix
+    target = matrix.T @ totals
+    size = len(target)
+    values = np.zeros(size)
+    free = np.zeros(size, dtype=bool)
+    tolerance = 1e-10 * max(1.0, float(np.abs(target).max()))
+    gradient = target - gram @ values
+    while not free.all() and gradient[~free].max() > tolerance:
+        free[np.argmax(np.where(free, -np.inf, gradient))] = True
+        while True:
+            trial = np.zeros(size)
+            trial[free] = np.linalg.solve(gram[np.ix_(free, free)], target[free])
+            if (trial[free] > 0).all():
+                values = trial
+                break
+            falling = free & (trial <= 0)
+            step = np.min(values[falling] / (values[falling] - trial[falling]))
+            values = values + step * (trial - values)
+            free &= values > tolerance
+        gradient = target - gram @ values
+    return values
 
 
 def main():
@@ -172,58 +284,69 @@ def main():
         lines.append(f"  {error:+6.2f} %  {delay:7.1f} ps extracted, {guess:7.1f} estimated: {start} -> {end}")
 
     # WIRE CAPACITANCE PER LAYER
-    # Each net's extracted wire capacitance is shared out over its layers by a least-squares fit of
-    # capacitance per length, which is the form in which the flow states it. Resistance is fitted
-    # the same way, with a resistance for each via layer, and only reported.
+    # The extraction's capacitance is put to the layers of its own wire segments. Resistance is
+    # fitted by least squares over the nets' routed lengths, with a resistance for each via layer.
+    # Clock nets are left out: they run under wider spacing, and the flow estimates them with its
+    # clock wire values.
     flow_values = layer_values(layer_rc_file(args.settings))
-    lengths = routed_lengths(args.def_file)
-    capacitance, resistance = spef_totals(os.path.join(args.work, "extracted.spef"))
-    layers = sorted({key for net in lengths.values() for key in net if key.startswith("M")}, key=lambda name: int(name[1:]))
-    vias = sorted({key for net in lengths.values() for key in net if key.startswith("V")})
-    nets = [net for net in lengths if net in capacitance]
-    if len(nets) < 0.9 * len(lengths):
-        sys.exit(f"only {len(nets)} of {len(lengths)} routed nets are in the SPEF")
-    matrix = np.array([[lengths[net][layer] for layer in layers] for net in nets])
-    totals = np.array([capacitance[net] for net in nets])
-    fitted, *_ = np.linalg.lstsq(matrix, totals, rcond=None)
-    with_vias = np.array([[lengths[net][key] for key in layers + vias] for net in nets])
-    fitted_resistance, *_ = np.linalg.lstsq(with_vias, np.array([resistance[net] for net in nets]), rcond=None)
-    layer_length = matrix.sum(axis=0)
+    lengths, clocks = routed_lengths(args.def_file)
+    spef = os.path.join(args.work, "extracted.spef")
+    capacitance, resistance = spef_totals(spef)
+    found = [net for net in lengths if net in capacitance]
+    if len(found) < 0.9 * len(lengths):
+        sys.exit(f"only {len(found)} of {len(lengths)} routed nets are in the SPEF")
+    nets = [net for net in found if net not in clocks]
+    layer_c, layer_length, unplaced = layer_capacitance(os.path.join(args.work, "extracted_segments.spef"), clocks, flow_values)
+    layers = sorted(layer_length, key=lambda name: int(name[1:]))
+    vias = sorted({key for net in nets for key in lengths[net] if key.startswith("V")})
+    fit_layers = sorted({key for net in nets for key in lengths[net] if key.startswith("M")}, key=lambda name: int(name[1:]))
+    with_vias = np.array([[lengths[net][key] for key in fit_layers + vias] for net in nets])
+    fitted_resistance = nonnegative_fit(with_vias, np.array([resistance[net] for net in nets]))
+    resistance_of = dict(zip(fit_layers, fitted_resistance))
+    per_um = {layer: layer_c[layer] / layer_length[layer] for layer in layers}
+    wire_length = sum(layer_length.values())
 
-    lines += ["", f"wire capacitance per layer over {len(nets)} nets (fF)",
+    lines += ["", f"wire capacitance per layer over {len(nets)} signal nets, {len(found) - len(nets)} clock nets left out (fF)",
               f"  {'layer':<6}{'length um':>12}{'estimated':>12}{'extracted':>12}{'error':>9}"]
     missed = []
-    for index, layer in enumerate(layers):
-        share = layer_length[index] / layer_length.sum()
-        estimate = flow_values.get(layer, (0.0, 0.0))[1] * layer_length[index]
-        extract = fitted[index] * layer_length[index]
+    for layer in layers:
+        share = layer_length[layer] / wire_length
+        estimate = flow_values.get(layer, (0.0, 0.0))[1] * layer_length[layer]
+        extract = layer_c[layer]
         if share < LEAST_LENGTH_SHARE:
-            lines.append(f"  {layer:<6}{layer_length[index]:12.0f}{estimate:12.1f}{extract:12.1f}   (under {100 * LEAST_LENGTH_SHARE:.0f} % of the wire, not judged)")
+            lines.append(f"  {layer:<6}{layer_length[layer]:12.0f}{estimate:12.1f}{extract:12.1f}   (under {100 * LEAST_LENGTH_SHARE:.0f} % of the wire, not judged)")
             continue
         error = 100.0 * (estimate - extract) / extract
-        lines.append(f"  {layer:<6}{layer_length[index]:12.0f}{estimate:12.1f}{extract:12.1f}{error:+8.2f} %")
+        lines.append(f"  {layer:<6}{layer_length[layer]:12.0f}{estimate:12.1f}{extract:12.1f}{error:+8.2f} %")
         if abs(error) > LIMIT_PCT:
             missed.append(layer)
-    estimate_all = sum(flow_values.get(layer, (0.0, 0.0))[1] * layer_length[index] for index, layer in enumerate(layers))
-    lines.append(f"  {'all':<6}{layer_length.sum():12.0f}{estimate_all:12.1f}{totals.sum():12.1f}"
-                 f"{100.0 * (estimate_all - totals.sum()) / totals.sum():+8.2f} %")
+    estimate_all = sum(flow_values.get(layer, (0.0, 0.0))[1] * layer_length[layer] for layer in layers)
+    extract_all = sum(layer_c.values())
+    lines.append(f"  {'all':<6}{wire_length:12.0f}{estimate_all:12.1f}{extract_all:12.1f}"
+                 f"{100.0 * (estimate_all - extract_all) / extract_all:+8.2f} %")
+    lines.append(f"  {unplaced:.1f} fF at nodes without a wire segment, not counted")
 
-    lines += ["", "fitted per-layer values (the flow's in brackets)"]
-    for index, layer in enumerate(layers):
+    lines += ["", "extracted per-layer values (the flow's in brackets)"]
+    for layer in layers:
         flow_r, flow_c = flow_values.get(layer, (0.0, 0.0))
-        lines.append(f"  {layer:<6}{fitted_resistance[index]:8.2f} ohm/um ({flow_r:.2f}){fitted[index]:9.4f} fF/um ({flow_c:.4f})")
+        lines.append(f"  {layer:<6}{resistance_of.get(layer, 0.0):8.2f} ohm/um ({flow_r:.2f}){per_um[layer]:9.4f} fF/um ({flow_c:.4f})")
     for index, via in enumerate(vias):
-        lines.append(f"  {via:<6}{fitted_resistance[len(layers) + index]:8.2f} ohm a via")
+        lines.append(f"  {via:<6}{fitted_resistance[len(fit_layers) + index]:8.2f} ohm a via")
 
-    # The fitted values in the flow's form, for a technology set-up that adopts them.
+    # The extracted values in the flow's form. The flow adopts them by taking this file as its own.
+    with open(args.def_file, "rb") as text:
+        digest = hashlib.sha256(text.read()).hexdigest()[:12]
     with open(os.path.join(args.work, "layer_rc_fitted.tcl"), "w") as fitted_file:
-        for index, layer in enumerate(layers):
-            fitted_file.write(f"set_layer_rc -layer {layer} -resistance {fitted_resistance[index] / 1e3:.5E} "
-                              f"-capacitance {fitted[index]:.5E}\n")
+        fitted_file.write(f"# Written by scripts/rc_correlation.py from OpenRCX extraction of the routed {os.path.basename(args.def_file)}\n"
+                          f"# (sha256 {digest}...), {len(nets)} signal nets and {wire_length:.0f} um of wire: capacitance of\n"
+                          f"# each layer's segments, resistance by a least-squares fit.\n")
+        for layer in layers:
+            fitted_file.write(f"set_layer_rc -layer {layer} -resistance {resistance_of.get(layer, 0.0) / 1e3:.5E} "
+                              f"-capacitance {per_um[layer]:.5E}\n")
         for index, via in enumerate(vias):
-            fitted_file.write(f"set_layer_rc -via {via} -resistance {fitted_resistance[len(layers) + index] / 1e3:.3E}\n")
-        signal_r = float(fitted_resistance[:len(layers)] @ layer_length / layer_length.sum())
-        signal_c = float(fitted @ layer_length / layer_length.sum())
+            fitted_file.write(f"set_layer_rc -via {via} -resistance {fitted_resistance[len(fit_layers) + index] / 1e3:.3E}\n")
+        signal_r = sum(resistance_of.get(layer, 0.0) * layer_length[layer] for layer in layers) / wire_length
+        signal_c = extract_all / wire_length
         fitted_file.write(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -capacitance {signal_c:.5E}\n")
 
     with open(args.report, "w") as report:

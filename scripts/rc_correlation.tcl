@@ -6,7 +6,7 @@ set tech_dir [file dirname $::env(FLOW_TECH)]
 source $flow_dir/backend.tcl
 set work $::env(RC_WORK)
 set step $::env(RC_STEP)
-set_thread_count $backend_threads
+set_thread_count $threads
 
 foreach lef [concat $TECH_LEF $TECH_CELL_LEFS $TECH_MACRO_LEFS] {
   read_lef $lef
@@ -14,9 +14,14 @@ foreach lef [concat $TECH_LEF $TECH_CELL_LEFS $TECH_MACRO_LEFS] {
 read_def $::env(RC_DEF)
 
 # OPENRCX EXTRACTION
+# Paths are timed on the extraction that the final layout gets. A second one keeps every wire
+# segment a resistor of its own, with the places of its nodes, so that the capacitance can be put
+# to the layers of the segments.
 if {$step eq "extract"} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef $work/extracted.spef
+  extract_parasitics -ext_model_file $extraction_rules -max_res 0
+  write_spef -coordinates $work/extracted_segments.spef
   exit
 }
 
@@ -56,7 +61,7 @@ if {$step eq "extracted"} {
 # THE SAME PATHS ON THE FLOW'S ESTIMATES
 # Global routes and layer values as the global route stage has them.
 if {$step eq "estimated"} {
-  source $layer_rc_tcl
+  source [file join $flow_dir $layer_rc_file]
   source $tech_dir/layers.tcl
   set_wire_rc -clock -layer $clock_trunk_layer
   set_routing_layers -signal $TECH_MIN_ROUTING_LAYER-$TECH_MAX_ROUTING_LAYER -clock $clock_trunk_layers

@@ -169,6 +169,25 @@ class Netlist:
         if first != second:
             self.parent[first] = second
 
+    def reaches(self, net, port, inverted=False, depth=0):
+        """Whether a net follows an input port through buffers and pairs of inverters."""
+        if self.find(net) == self.find(port):
+            return not inverted
+        drivers = self.drivers.get(self.find(net), [])
+        if depth > 40 or len(drivers) != 1:
+            return False
+        cell, pins = self.instances[drivers[0][0]]
+        base = re.sub(r"_ASAP7_75t_\w+$", "", cell)
+        if not re.match(r"(BUF|HB|INV)", base) or "A" not in pins:
+            return False
+        return self.reaches(pins["A"], port, inverted != base.startswith("INV"), depth + 1)
+
+    def passes_with(self, port, pins, inputs):
+        """The input of a two-input AND that passes the other while the port is high, or None."""
+        enables = [pin for pin in inputs if pin in pins and self.reaches(pins[pin], port)]
+        others = [pin for pin in inputs if pin in pins and pin not in enables]
+        return others[0] if len(enables) == 1 and len(others) == 1 else None
+
     def trace(self, index):
         """Walks chain index back from its scan_out port to its scan_in port. Returns the flops in
         shift order and the count of inversions on the way."""
@@ -198,6 +217,8 @@ class Netlist:
             elif re.match(r"INV", base):
                 inversions += 1
                 input_pin = "A"
+            elif re.match(r"AND2x", base) and self.passes_with("scan_en", pins, ("A", "B")):
+                input_pin = self.passes_with("scan_en", pins, ("A", "B"))
             else:
                 raise ValueError(f"chain {index} passes through {name} ({cell}) at pin {pin}")
             if input_pin not in pins:

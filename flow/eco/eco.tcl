@@ -1,6 +1,5 @@
 source [file dirname [file dirname [file normalize [info script]]]]/load.tcl
 source $flow_dir/backend.tcl
-set_thread_count $backend_threads
 
 set ::clock_tree_built 1
 open_stage 15_final timing
