@@ -1,5 +1,5 @@
-lassign $argv out tech sdc
-set sources [lrange $argv 3 end]
+lassign $argv out tech sdc layer_rc
+set sources [lrange $argv 4 end]
 source $tech
 
 set_thread_count 4
@@ -12,7 +12,8 @@ set_dont_use $TECH_SYNTH_DONT_USE
 set_tie_cells -high $TECH_TIE_HIGH -low $TECH_TIE_LOW -per_port
 
 read_lef $TECH_LEF {*}$TECH_CELL_LEFS {*}$TECH_MACRO_LEFS
-flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+# The layout flow's own wire values, fitted to extraction of the routed block.
+flow_source $layer_rc
 
 # DESIGN RULES
 # Registers pair one to one with the RTL and keep their polarity, for the register-level checks.

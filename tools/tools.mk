@@ -5,7 +5,12 @@ PYTHON ?= python3
 
 SYNTH := gatesyn
 SYNTH_REF := gatesyn ref --threads $(THREADS)
-PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
+# The layout flow pins its thread count in its settings, and the router's command line takes the same.
+FLOW_THREADS := $(shell sed -n 's/^set threads \([0-9][0-9]*\).*/\1/p' flow/settings.tcl)
+ifeq ($(FLOW_THREADS),)
+$(error flow/settings.tcl sets no thread count)
+endif
+PNR := laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQCHECK := eqcheck
 
@@ -41,14 +46,15 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: $(TECH_DIR)/inputs.sha256
 # SYNTHESIS
 SYNTH_DIR := build/synth
 SYNTH_SDC := constraints/zrop_func.sdc
+SYNTH_LAYER_RC := flow/layer_rc.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl FORCE
-	$(call content_stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(TECH_DIR)/tech.tcl,$(SYNTH_VERSION) $(RTL_FILES))
+	$(call content_stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_LAYER_RC) $(TECH_DIR)/tech.tcl,$(SYNTH_VERSION) $(RTL_FILES))
 
 $(SYNTH_DIR)/zrop.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
-	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TECH_DIR)/tech.tcl $(SYNTH_SDC) $(RTL_FILES) \
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(TECH_DIR)/tech.tcl $(SYNTH_SDC) $(SYNTH_LAYER_RC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	$(PYTHON) tools/synth_summary.py $(SYNTH_DIR) | tee $(SYNTH_DIR)/summary.txt
 
