@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Each row is a run that decided something; its record beside this file gives the report lines, the cause
+and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2, cells / macros)
+   * - R01 first synthesis
+     - synthesis
+     - -126 (estimate)
+     -
+     -
+     -
+     -
+     - 10,352 / 14,042
+   * - R02 first trial placement
+     - detailed placement
+     - +25.7 (ideal clocks)
+     - 0
+     - +2.0
+     - 0
+     -
+     - 11,774 / 14,348 (scan flops counted)
+   * - R03 first routed pass
+     - detailed route, fill
+     - +38.3 (flow extraction)
+     - 0
+     - +3.8
+     - 0
+     - 0 (router)
+     -
+   * - R04 first whole sign-off
+     - GDS, sign-off
+     - +30.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 10,921 / 14,348
