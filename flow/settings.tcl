@@ -12,9 +12,9 @@ set row_pair 0.54               ;# core height is a whole number of rail pairs
 set site asap7sc7p5t
 set site_width 0.054
 
-# The outline is computed from the netlist until RTL freeze. Write {width height} of the core here
-# to freeze it.
-set core_size {}
+# Frozen at RTL freeze: 9,870.4 um2 of cells on the scan-ready netlist and 14,348.0 um2 of macros over
+# 52% give 46,574 um2, and 1.6:1 rounded to whole sites and rail pairs gives this core.
+set core_size {272.916 170.640}
 
 # MACROS
 set macro_masters {fakeram_256x128 fakeram7_64x256}
