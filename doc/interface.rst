@@ -279,7 +279,7 @@ domain is in reset (see section Resets), and an input marked "ignored" has no ef
      - out
      - 16
      - the chain's clock
-     - 0 before the chains are stitched
+     - 0 while ``scan_en`` is 0
 
 The ring reset covers only the ring ports. The core reset covers the rasterizer, dispatch and AXI ports.
 
@@ -822,8 +822,8 @@ Scan and test
 In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both are 1 and both clocks run at
 100 MHz. There are 16 chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and
 chain 15 by ``clk_ring``, so no chain crosses a clock. Clock gates are open while ``scan_en`` is 1, and the
-reset synchronizers are bypassed while ``test_mode`` is 1. The chains are stitched in layout, and before that
-``scan_out`` is 0.
+reset synchronizers are bypassed while ``test_mode`` is 1. The chains are stitched in layout. Each ``scan_out``
+is gated by ``scan_en``, so it is 0 in functional mode, as in the RTL, and known from the first cycle.
 
 
 Where requests meet

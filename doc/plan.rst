@@ -321,6 +321,14 @@ Only these signals cross between the clocks:
 ``scan_en`` and ``test_mode`` are static in each mode.
 
 
+RTL freeze
+==========
+
+The RTL was frozen at commit d8f5611 ("Send each write-back slot once"), once the first whole sign-off and
+the bench's last sections had been worked through. From then on an RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
+
 Floorplan
 =========
 
@@ -345,7 +353,11 @@ core area on the scan-inserted netlist.
    * - Core at 52%
      - 43,342
 
-We take a core of 43,500 um2, which at 1.6:1 is 264 x 165 um.
+That estimate gave a core of 43,500 um2, 264 x 165 um at 1.6:1. The RTL holds more state than it counted
+(17,552 flops, mostly tag state and the in-flight table), so the outline was frozen at RTL freeze from the
+netlist itself: 9,870.4 um2 of cells on the scan-ready netlist and 14,348.0 um2 of macros over 52% give
+46,574 um2, and 1.6:1 rounded to whole sites and rail pairs gives a core of 272.916 x 170.640 um
+(46,571 um2), inside a die 2.16 um larger on each side.
 
 ::
 
