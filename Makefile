@@ -57,3 +57,12 @@ own-checks: layout
 	  $(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || failed=1; \
 	  $(MAKE) --no-print-directory reset-xcheck XCHECK_NETLIST=$(FINAL_NETLIST) || failed=1; \
 	  exit $$failed
+
+# README PICTURE
+# A small copy of the final layout picture, committed with this rule as its generator.
+.PHONY: doc-picture
+doc-picture: $(FINAL_DIR)/$(FLOW_DESIGN).def
+	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(FLOW_TECH) PICTURE_DEF=$(FINAL_DIR)/$(FLOW_DESIGN).def \
+	  PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
+	  $(OPENROAD) -exit -no_splash flow/final_picture.tcl > $(FLOW_DIR)/logs/doc_picture.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/doc_picture.log; exit 1; }

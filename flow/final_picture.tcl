@@ -7,5 +7,9 @@ foreach lef [concat $TECH_LEF $TECH_CELL_LEFS $TECH_MACRO_LEFS] {
 read_def $::env(PICTURE_DEF)
 
 # Signal routing over the cells and macros; the supply grid would hide it.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file normalize $::env(PICTURE_PNG)]
