@@ -48,3 +48,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,921 / 14,348
+   * - R05 whole sign-off passes
+     - GDS, sign-off
+     - +87.3
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,857 / 14,348
