@@ -1,8 +1,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 placed instances; this ceiling is twice that,
-# because synthesis settings alone move the count by half.
+# The block synthesizes to about 58,000 cells and places about 71,000; the
+# ceiling keeps synthesis settings from growing it by more than half again.
 cells = 100000
 
 [limits]
@@ -75,3 +75,9 @@ min = 100
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 9
+
+# OUTLINE
+# Frozen at RTL freeze from 52% starting utilization at 1.6:1: die 277.236 x 174.960 um.
+[[goal]]
+figure = "die_area_um2"
+max = 48506
