@@ -245,6 +245,86 @@ def nonnegative_fit(matrix, totals):
     return values
 
 
+def read_points(path):
+    """{path index: [(pin, net, arrival ps, slew ps)]} of a points table."""
+    points = collections.defaultdict(list)
+    with open(path, newline="") as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            points[int(row["path"])].append((row["pin"], row["net"], float(row["arrival_ps"]), float(row["slew_ps"])))
+    return points
+
+
+def global_lengths(path):
+    """{net: ({layer: um}, vias)} from the router's per-net report of its global routes."""
+    lengths = {}
+    with open(path) as text:
+        header = text.readline().split()
+        layers = [name[:-3] for name in header[5:] if name.endswith("_wl") and name[:-3].startswith("M")]
+        for line in text:
+            words = line.split()
+            if len(words) < 5 + len(layers):
+                continue
+            lengths[words[1].replace("\\", "")] = ({layer: float(value) for layer, value in zip(layers, words[5:])}, int(words[4]))
+    if not lengths:
+        sys.exit(f"{path}: no nets")
+    return lengths
+
+
+def gap_nets(work, failing, routed):
+    """The added delay of the failing paths, put to the nets that carry it. A step from one point to
+    the next, a cell arc or a wire, belongs to the net that the later point drives or sits on, since a
+    cell's delay follows its load."""
+    extracted = read_points(os.path.join(work, "extracted_points.tsv"))
+    estimated = read_points(os.path.join(work, "estimated_points.tsv"))
+    added = collections.Counter()
+    paths = collections.defaultdict(set)
+    slews = {}
+    compared = 0
+    for index in failing:
+        ext, est = extracted[index], estimated[index]
+        if [point[0] for point in ext] != [point[0] for point in est]:
+            continue
+        compared += 1
+        for (_, _, ext_from, _), (_, _, est_from, _), (pin, net, ext_to, ext_slew), (_, _, est_to, est_slew) in zip(ext, est, ext[1:], est[1:]):
+            added[net] += (est_to - est_from) - (ext_to - ext_from)
+            paths[net].add(index)
+            slews[net] = max(slews.get(net, (0.0, 0.0)), (ext_slew, est_slew))
+    ext_c, ext_r = spef_totals(os.path.join(work, "extracted.spef"))
+    est_c, est_r = spef_totals(os.path.join(work, "estimated.spef"))
+    global_routes = global_lengths(os.path.join(work, "global_lengths.txt"))
+
+    def layers(lengths):
+        top = sorted(((um, layer) for layer, um in lengths.items() if layer.startswith("M") and um >= 1.0), reverse=True)[:2]
+        return " ".join(f"{layer}:{um:.0f}" for um, layer in top)
+
+    rows = []
+    by_length = by_density = 0.0
+    for net, delay in added.items():
+        if net not in ext_c or net not in est_c or net not in routed or net not in global_routes:
+            continue
+        routed_um = sum(um for layer, um in routed[net].items() if layer.startswith("M"))
+        global_um = sum(global_routes[net][0].values())
+        routed_vias = sum(count for layer, count in routed[net].items() if layer.startswith("V"))
+        if delay > 0 and est_c[net] > ext_c[net] > 0 and routed_um > 0 and global_um > 0:
+            length_part = max(0.0, math.log(global_um / routed_um))
+            total = math.log(est_c[net] / ext_c[net])
+            by_length += delay * min(1.0, length_part / total)
+            by_density += delay * (1.0 - min(1.0, length_part / total))
+        rows.append((delay, net, len(paths[net]), routed_um, layers(routed[net]), global_um, layers(global_routes[net][0]),
+                     routed_vias, global_routes[net][1], ext_r[net], est_r[net], ext_c[net], est_c[net], *slews[net]))
+    rows.sort(reverse=True)
+    total = sum(added.values())
+    lines = ["", f"nets that make the gap: {total:.0f} ps added over {compared} of the {len(failing)} paths beyond {LIMIT_PCT:.0f} %",
+             f"  on wire laid longer by global routing {by_length:.0f} ps, on more capacitance per um {by_density:.0f} ps",
+             f"  {'added ps':>8} {'paths':>5}  {'routed um':>20} {'global um':>20} {'vias':>9} {'R ohm':>11} {'C fF':>13} {'slew ps':>11}  net"]
+    for row in rows[:10]:
+        delay, net, count, routed_um, routed_layers, global_um, global_layers, routed_vias, global_vias, r0, r1, c0, c1, s0, s1 = row
+        lines.append(f"  {delay:8.1f} {count:5d}  {routed_um:6.1f} {routed_layers:<13} {global_um:6.1f} {global_layers:<13} "
+                     f"{routed_vias:4d}/{global_vias:<4d} {r0:5.0f}/{r1:<5.0f} {c0:6.2f}/{c1:<6.2f} {s0:5.1f}/{s1:<5.1f}  {net}")
+    lines.append("  (routed and extracted first, then global route and estimate)")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -274,6 +354,7 @@ def main():
     for ext, est in zip(extracted, estimated):
         delay = float(ext["delay_ps"])
         errors.append((100.0 * (float(est["delay_ps"]) - delay) / delay, ext["startpoint"], ext["endpoint"], delay, float(est["delay_ps"])))
+    failing = [index for index, (error, *_) in enumerate(errors) if abs(error) > LIMIT_PCT]
     errors.sort(key=lambda row: abs(row[0]), reverse=True)
     outside = [row for row in errors if abs(row[0]) > LIMIT_PCT]
     mean = sum(row[0] for row in errors) / len(errors)
@@ -348,6 +429,10 @@ def main():
         signal_r = sum(resistance_of.get(layer, 0.0) * layer_length[layer] for layer in layers) / wire_length
         signal_c = extract_all / wire_length
         fitted_file.write(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -capacitance {signal_c:.5E}\n")
+
+    if failing:
+        path_end = next(index for index, line in enumerate(lines) if line == "") if "" in lines else len(lines)
+        lines[path_end:path_end] = gap_nets(args.work, failing, lengths)
 
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")

@@ -37,6 +37,24 @@ proc pin_or_port {name} {
   expr {$pin ne "" ? $pin : [get_ports $name]}
 }
 
+# Every point of a path with its net, arrival and worse slew, for the nets that make the gap.
+proc write_points {file ends} {
+  set table [open $file w]
+  puts $table "path\tpin\tnet\tarrival_ps\tslew_ps"
+  set index 0
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      puts $table [format "%d\t%s\t%s\t%.3f\t%.3f" $index [get_full_name $pin] \
+        [expr {$net ne "" ? [get_full_name $net] : ""}] [get_property $point arrival] $slew]
+    }
+    incr index
+  }
+  close $table
+}
+
 # Delay of the data path, from the launching pin or input port to the endpoint.
 proc data_delay {end} {
   set points [get_property $end points]
@@ -55,6 +73,7 @@ if {$step eq "extracted"} {
       [get_full_name [get_property $end endpoint]] [data_delay $end] [get_property $end slack]]
   }
   close $table
+  write_points $work/extracted_points.tsv $ends
   exit
 }
 
@@ -75,12 +94,20 @@ if {$step eq "estimated"} {
     }
   }
   global_route -allow_congestion
-  estimate_parasitics -global_routing
+  estimate_parasitics -global_routing -spef_file $work/estimated.spef
+  set signal_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL"} {
+      lappend signal_nets [$net getName]
+    }
+  }
+  report_wire_length -net $signal_nets -global_route -verbose -file $work/global_lengths.txt
 
   set paths [open $work/extracted_paths.tsv]
   gets $paths
   set table [open $work/estimated_paths.tsv w]
   puts $table "startpoint\tendpoint\tdelay_ps"
+  set ends {}
   while {[gets $paths line] >= 0} {
     lassign [split $line \t] startpoint endpoint
     set end [find_timing_paths -path_delay max -from [pin_or_port $startpoint] -to [pin_or_port $endpoint]]
@@ -88,9 +115,11 @@ if {$step eq "estimated"} {
       error "no path from $startpoint to $endpoint"
     }
     puts $table [format "%s\t%s\t%.3f" $startpoint $endpoint [data_delay $end]]
+    lappend ends $end
   }
   close $table
   close $paths
+  write_points $work/estimated_points.tsv $ends
   exit
 }
 
