@@ -59,10 +59,10 @@ own-checks: layout
 	  exit $$failed
 
 # README PICTURE
-# A small copy of the final layout picture, committed with this rule as its generator.
+# The floorplan of the final layout (macros, cells by unit, clock root and pin sides) without its
+# routing, committed with this rule as its generator.
 .PHONY: doc-picture
-doc-picture: $(FINAL_DIR)/$(FLOW_DESIGN).def
-	QT_QPA_PLATFORM=offscreen FLOW_TECH=$(FLOW_TECH) PICTURE_DEF=$(FINAL_DIR)/$(FLOW_DESIGN).def \
-	  PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=0.5 \
-	  $(OPENROAD) -exit -no_splash flow/final_picture.tcl > $(FLOW_DIR)/logs/doc_picture.log 2>&1 \
+doc-picture: $(FINAL_DIR)/$(FLOW_DESIGN).def flow/floorplan_picture.py
+	$(GDS_PYTHON) flow/floorplan_picture.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) \
+	  --out doc/layout.png > $(FLOW_DIR)/logs/doc_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/doc_picture.log; exit 1; }
