@@ -363,6 +363,7 @@ netlist itself: 9,870.4 um2 of cells on the scan-ready netlist and 14,348.0 um2 
 
                                  north: axi_* pins
    +----------------------------------------------------------------------+
+   | AXI port registers (port strip)                                      |
    | AXI master                 compress         [stage_fill|stage_evict] |
    |                            decompress       [          |           ] |
    |                                                                      |
@@ -375,20 +376,29 @@ netlist itself: 9,870.4 um2 of cells on the scan-ready netlist and 14,348.0 um2 
 
 - Data flows west to east. The HiZ macros sit next to the input stage, the banks in the east half and the
   dispatch queue at the east edge.
-- Every macro stands (R0 or MY), so its M4 pins stay on a vertical edge. Two 84 um macros cannot stack in
-  165 um, and R90 would turn the pin edge along M4, so the eight 256 x 128 macros form one row of 134 um of
-  macro, 180 to 200 um with channels.
+- Every macro keeps its M4 pins on a vertical edge. Two 84 um macros cannot stack in 171 um, and R90 would
+  turn the pin edge along M4, so the eight 256 x 128 macros form one row of 134 um of macro, 180 to 200 um
+  with channels.
 - Each pair is mirrored so that both pin edges face one channel, where the HiZ entry select or the bank merge
   sits. Neighbouring pairs meet back to back on their edges without pins.
-- The staging pair stands flush with the north edge above the banks, under the AXI pins, and is mirrored the
-  same way. The compressor and decompressor sit between it and the banks.
-- A channel or strip narrower than 14 um gets no tap cells, so it is blocked or made at least 14 um wide. Macros
-  along the core edge sit flush with it.
+- The HiZ macros stand upright (MY, R0). The banks stand upside down (R180, MX), so that their read data
+  pins, at the foot of each pin edge, face the staging pair. The tile buffer, which takes a line from the
+  read data, then sits within reach of ``stage_evict``.
+- The staging pair stands above the banks, under the AXI pins, and is mirrored the same way. Between it and
+  the north edge a 16 um port strip holds the AXI port registers, each under its pin. The compressor and
+  decompressor sit between the pair and the banks.
+- A channel or strip beside a macro narrower than 14 um gets no tap cells, so it is blocked or made at
+  least 14 um wide. Strips above and below the macros run the width of the core and need no such width.
+  Macros along the core edge sit flush with it.
 
-The staging pair reaches 46.8 um down from the north edge, to 118.2 um. A row centred at mid-height would
-reach up to 124.5 um, so the row sits a little lower. With at least 14 um both under the staging pair and
-along the south edge, its bottom edge lies between 14 and 20 um, and we place it at about 17 um. That leaves
-about 17 um strips above and below the row across the whole width, and the open space west and east of it.
+The port strip and the staging pair reach 62.8 um down from the north edge, to 109.97 um. The macro row is
+centred in the height under the pair, which leaves strips of 11.9 um above and below it across the whole
+width, and the open space west and east of it.
+
+The placement of the port strip, the upside-down banks and the rasterizer pins follows the layer RC
+diagnosis of run R07. With the pair flush with the north edge, the AXI port registers stood 50 to 90 um
+from their pins, and the eviction path ran down a bank channel to the read data pins and back up. Both
+made wires whose capacitance the estimates before routing overstated by 20 to 80%.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -400,15 +410,15 @@ about 17 um strips above and below the row across the whole width, and the open 
    * - North
      - AXI4
      - 594
-     - 0.44 um
+     - 0.24 um
    * - West
-     - rasterizer
+     - rasterizer, handshake in the middle of the bus
      - 166
-     - 1.0 um
+     - 0.41 um
    * - East
      - shader dispatch
      - 38
-     - 4.3 um
+     - 1.8 um
    * - South
      - ring, scan, ``test_mode``
      - 128
@@ -418,8 +428,10 @@ about 17 um strips above and below the row across the whole width, and the open 
      - 2
      -
 
-Port registers sit at their edge. Macro clock pins are balanced with the register tree, not on a tree of their
-own.
+Port registers sit at their edge, and a register that serves one data port stands under its pin. Macro
+clock pins are balanced with the register tree, not on a tree of their own. After the tree is built, a
+clock gate whose enable driver stands more than 30 um away gets a buffer beside that driver, because the
+tree builder moves gates towards its root.
 
 Power grid
 ----------

@@ -182,6 +182,40 @@ foreach iterm $macro_clocks {
   puts [format "%-32s on %-28s %.0f um away" [$macro getName] [$nearest getName] [expr {$best / double($dbu)}]]
 }
 
+# CLOCK GATE ENABLES
+# The tree builder moves clock gates towards its root, up to 120 um from the cells that drive their
+# enables. A small gate at the far end of such a wire gives a slow edge, on which the wire estimates
+# before routing err by up to a third. A buffer beside each such driver carries the enable instead.
+set enable_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set enable [$inst findITerm ENA]
+  set net [$enable getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) < $enable_wire_limit * $dbu} {
+    continue
+  }
+  set buffer [new_buffer $enable_buffer_cell enable_buffer_[incr enable_buffers] [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]]
+  set far [odb::dbNet_create $block enable_net_$enable_buffers]
+  $enable disconnect
+  $enable connect $far
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far
+}
+puts "$enable_buffers clock gate enables buffered"
+
 global_connect
 detailed_placement
 

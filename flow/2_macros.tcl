@@ -36,8 +36,10 @@ set stage_width [um [[$stage_fill getMaster] getWidth]]
 set stage_height [um [[$stage_fill getMaster] getHeight]]
 
 # STAGING PAIR
-# It stands flush with the north edge above the banks, compress and decompress logic between.
-set stage_y [expr {$core_top - $stage_height}]
+# It stands above the banks, compress and decompress logic between. The AXI pins above it reach
+# their port registers in the strip between the pair and the north edge. Flush with the edge, the
+# pair kept the registers 50 to 90 um from their pins, and the port wires crossed it in bundles.
+set stage_y [expr {$core_top - $port_strip - $stage_height}]
 
 # MACRO ROW
 # The eight 256x128 macros form one row, centred in the height that the staging pair leaves.
@@ -57,10 +59,10 @@ if {$middle < $min_row_width + 2 * $macro_halo} {
   error "the middle strip between the HiZ and bank macros is only $middle um wide"
 }
 
-proc place_group {macros x y} {
+proc place_group {macros x y {first_orientation MY} {second_orientation R0}} {
   foreach {first second} $macros {
-    place $first $x $y MY
-    place $second [expr {$x + $::ram_width + $::pair_channel}] $y R0
+    place $first $x $y $first_orientation
+    place $second [expr {$x + $::ram_width + $::pair_channel}] $y $second_orientation
     set x [expr {$x + 2 * $::ram_width + $::pair_channel + $::pair_gap}]
   }
 }
@@ -68,7 +70,10 @@ proc place_group {macros x y} {
 set hiz_x [expr {$core_left + $west_strip}]
 set bank_x [expr {$hiz_x + $group_width + $middle}]
 place_group $hiz $hiz_x $row_y
-place_group $banks $bank_x $row_y
+# The banks stand upside down, so that their read data pins, at the foot of the pin edge, face the
+# staging pair, and the tile buffer that takes a line from them sits within reach of stage_evict.
+# Mirrored, their M4 pins land on the tracks half a pitch above the row's origin.
+place_group $banks $bank_x [expr {$row_y + $m4_pitch / 2.0}] R180 MX
 
 set stage_pair_width [expr {2 * $stage_width + $pair_channel}]
 set stage_x [expr {$bank_x + ($group_width - $stage_pair_width) / 2.0}]
@@ -85,7 +90,7 @@ foreach inst [concat $hiz $banks $stage_fill $stage_evict] {
   set box [$inst getBBox]
   set near [expr {round(($macro_halo + 0.5) * $dbu)}]
   set far [expr {round(($macro_halo + 0.5 + $hold_strip_width) * $dbu)}]
-  if {[$inst getOrient] eq "MY"} {
+  if {[$inst getOrient] in {MY R180}} {
     set strip [odb::dbBlockage_create $block [expr {[$box xMax] + $near}] [$box yMin] [expr {[$box xMax] + $far}] [$box yMax]]
   } else {
     set strip [odb::dbBlockage_create $block [expr {[$box xMin] - $far}] [$box yMin] [expr {[$box xMin] - $near}] [$box yMax]]

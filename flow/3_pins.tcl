@@ -4,7 +4,7 @@ open_stage 2_macros
 set block [ord::get_db_block]
 
 # The AXI pins stand over the staging pair, which holds the read and write data, and reach past it
-# on both sides, where their port registers stand along the north edge.
+# on both sides. Their port registers stand in the strip between the pins and the pair.
 set west_box [[find_macro fakeram7_64x256 stage_fill] getBBox]
 set east_box [[find_macro fakeram7_64x256 stage_evict] getBBox]
 set core [$block getCoreArea]

@@ -193,4 +193,39 @@ puts [exec cat $build/reports/edge_regions.txt]
 
 global_placement -timing_driven -density $place_density
 
+# PORT REGISTERS UNDER THEIR PINS
+# Global placement draws a port register towards the logic behind it, up to 60 um along its edge,
+# and the port wire then runs beside its neighbours' in a bundle, whose coupling the wire estimates
+# miss by a third. A register that serves one data port goes under its pin instead, and legalization
+# puts it in the nearest free site of its edge region. The wire to the logic has a whole cycle.
+set anchored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match {rast_*} $name] && ![string match {disp_*} $name] && ![string match {axi_*} $name]} {
+    continue
+  }
+  set port [get_ports $name]
+  if {[get_property $port direction] eq "input"} {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  if {[llength $cells] != 1} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [lindex $cells 0]]
+  if {[$inst isBlock]} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setLocation $x $y
+  incr anchored
+}
+puts "$anchored port registers placed under their pins"
+detailed_placement
+
 save_stage 7_global_place

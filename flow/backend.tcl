@@ -9,14 +9,17 @@ set clock_trunk_layers M6-M7        ;# every clock net that reaches no register
 set clock_trunk_spacing 120.0       ;# um between repeaters from the port to the centre
 set clock_leaf_fanout 24
 set clock_max_skew 40
+set enable_buffer_cell BUFx4_ASAP7_75t_L
+set enable_wire_limit 30.0          ;# um from an enable's driver to its clock gate
 
 # MARGINS
 # Setup slack that repair keeps at each stage, in ps. Each covers the largest loss of slack from that
-# stage to the extracted final layout over the final 500 worst paths of this block's runs (110 and
-# 62 ps), rounded up; the placement margin is in the flow settings. Repair after placement changes
-# only the cells of paths under the margin, so slack that a stage reports is not given away later.
-set cts_setup_margin 120.0
-set route_setup_margin 55.0
+# stage to the extracted final layout over the final 500 worst paths of this block's runs on the
+# floorplan with the port strip (134 and 59 ps), rounded up with about 10 ps for the spread between
+# runs; the placement margin is in the flow settings. Repair after placement changes only the cells of
+# paths under the margin, so slack that a stage reports is not given away later.
+set cts_setup_margin 140.0
+set route_setup_margin 70.0
 
 # Hold repair from the tree on mends only the ends under these margins. Padding beyond them put
 # delay cells on paths with setup slack to spare, and that slack was then lost.

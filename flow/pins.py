@@ -68,8 +68,12 @@ def main():
     width, height = core_right - core_left, core_top - core_bottom
 
     # WEST: rasterizer
-    west = group(ports, "rast_valid", "rast_ready", "rast_x", "rast_y", "rast_coverage", "rast_prim", "rast_depth")
-    west_y = spread(west, core_bottom + 0.1 * height, core_top - 0.1 * height)
+    # The handshake stands in the middle of the bus, so that the skid buffer's load enable reaches
+    # both ends equally, and the bus takes the middle of the edge, beside the input stage.
+    west_data = group(ports, "rast_x", "rast_y", "rast_coverage", "rast_prim", "rast_depth")
+    half = len(west_data) // 2
+    west = west_data[:half] + group(ports, "rast_valid", "rast_ready") + west_data[half:]
+    west_y = spread(west, core_bottom + 0.3 * height, core_top - 0.3 * height)
 
     # EAST: shader dispatch
     east = group(ports, "disp_valid", "disp_ready", "disp_x", "disp_y", "disp_coverage", "disp_prim")

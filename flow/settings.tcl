@@ -20,12 +20,13 @@ set core_size {272.916 170.640}
 set macro_masters {fakeram_256x128 fakeram7_64x256}
 set macro_count 10
 set macro_halo 2.0              ;# no rows this close to a macro
+set port_strip 16.0              ;# AXI port registers, between the north edge and the staging pair
 set pair_channel 20.0           ;# between the pin edges of a mirrored pair
 set pair_gap 1.0                ;# between the backs of neighbouring pairs, inside both halos
 set west_strip 17.0             ;# input stage, west of hiz0
 set east_strip 17.0             ;# dispatch queue, east of bank3
 set min_row_width 14.0          ;# narrower rows get no taps and are cut away
-set allowed_orientations {R0 MY}
+set allowed_orientations {R0 MY MX R180}
 
 # Hold delay cells go next to the macro input pins, about five for each, in a strip along each pin
 # edge that global placement leaves empty.
@@ -93,7 +94,7 @@ set clock_gate_advance 60.0
 set port_buffer_cell BUFx4_ASAP7_75t_L
 set input_delay_cell HB2xp67_ASAP7_75t_L
 
-# Placement loses up to 164 ps to the final layout on this block, most of it at clock gate enables,
+# Placement loses up to 169 ps to the final layout on this block, most of it at clock gate enables,
 # because the tree moves gates up to 120 um towards its root. The margin covers that.
 set setup_margin 180.0
 set hold_margin 0.0

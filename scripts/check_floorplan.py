@@ -160,12 +160,15 @@ def check_macros(report, design, sizes, settings, core):
         for b in names[i + 1:]:
             report.check(not overlaps(boxes[a], boxes[b]), f"macros: {a} and {b} overlap")
 
-    # Flush with the core edge, or a strip wide enough for rows and taps.
-    least = number(settings, "min_row_width") + number(settings, "macro_halo")
+    # Flush with the core edge, or a strip wide enough for rows and taps. Rows under or over a macro
+    # run the width of the core, so there a strip needs only a row pair beyond the halo.
+    halo = number(settings, "macro_halo")
+    least = {"west": number(settings, "min_row_width") + halo, "east": number(settings, "min_row_width") + halo,
+             "south": 2 * number(settings, "row_pair") + halo, "north": 2 * number(settings, "row_pair") + halo}
     for name, box in boxes.items():
         for gap, edge in ((box[0] - core[0], "west"), (core[2] - box[2], "east"), (box[1] - core[1], "south"), (core[3] - box[3], "north")):
-            report.check(gap < FLUSH or gap >= least,
-                         f"macros: {name} stands {gap:.2f} um from the {edge} core edge, neither flush nor {least:.0f} um away")
+            report.check(gap < FLUSH or gap >= least[edge],
+                         f"macros: {name} stands {gap:.2f} um from the {edge} core edge, neither flush nor {least[edge]:.1f} um away")
 
     ram = "fakeram_256x128"
     stage = "fakeram7_64x256"
@@ -176,19 +179,20 @@ def check_macros(report, design, sizes, settings, core):
         return boxes
 
     # One row, west to east, mirrored pairs facing a shared channel.
-    report.check(len({round(boxes[n][1], 3) for n in row}) == 1, "macros: the eight 256x128 macros do not stand in one row")
+    report.check(max(boxes[n][1] for n in row) - min(boxes[n][1] for n in row) < FLUSH, "macros: the eight 256x128 macros do not stand in one row")
     report.check(all(boxes[a][0] < boxes[b][0] for a, b in zip(row, row[1:])),
                  "macros: the row is not hiz0 to hiz3, then bank0 to bank3, west to east")
     least_channel = number(settings, "min_row_width") + 2 * number(settings, "macro_halo")
     for first, second in zip(row[0::2] + pair[:1], row[1::2] + pair[1:]):
-        report.check(macros[first]["orient"] == "FN" and macros[second]["orient"] == "N",
-                     f"macros: {first} and {second} are not a mirrored pair (MY then R0) with their pin edges facing")
+        report.check((macros[first]["orient"], macros[second]["orient"]) in (("FN", "N"), ("S", "FS")),
+                     f"macros: {first} and {second} are not a mirrored pair (MY then R0, or R180 then MX) with their pin edges facing")
         channel = boxes[second][0] - boxes[first][2]
         report.check(channel >= least_channel, f"macros: the channel between {first} and {second} is {channel:.1f} um wide")
 
-    # The staging pair on the north edge above the banks, the row centred in the height under it.
+    # The staging pair under the port strip above the banks, the row centred in the height under it.
+    strip = number(settings, "port_strip")
     for name in pair:
-        report.check(core[3] - boxes[name][3] < FLUSH, f"macros: {name} is not flush with the north edge")
+        report.check(abs(core[3] - boxes[name][3] - strip) < FLUSH, f"macros: {name} does not stand {strip:.0f} um under the north edge")
     banks_left, banks_right = boxes[row[4]][0], boxes[row[7]][2]
     report.check(all(banks_left <= boxes[n][0] and boxes[n][2] <= banks_right for n in pair),
                  "macros: the staging pair does not stand above the banks")
@@ -217,7 +221,7 @@ def check_keep_outs(report, design, boxes, macro_pins, settings, legal):
     cell_area = number(settings, "hold_cell_area")
     for name, box in boxes.items():
         component = design["components"][name]
-        edge = box[2] if component["orient"] == "FN" else box[0]
+        edge = box[2] if component["orient"] in ("FN", "S") else box[0]
         found = [b for b in design["blockages"] if b["soft"]
                  and b["box"][1] <= box[1] + 1e-3 and b["box"][3] >= box[3] - 1e-3
                  and min(abs(b["box"][0] - edge), abs(b["box"][2] - edge)) <= halo + 1.0

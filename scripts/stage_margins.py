@@ -69,6 +69,9 @@ def main():
                         key=losses.get, reverse=True)
         worst_loss = max(losses.values()) if losses else float("nan")
         lines.append(f"{label:<14} {margin:10.1f} {worst_loss:14.1f} {len(misses):7d} {len(unmatched):10d}")
+        if losses:
+            most = max(losses, key=losses.get)
+            lines.append(f"    loses most: {most}, {earlier[most]:.1f} ps at {stage}, {final[most]:.1f} ps final")
         for endpoint in misses[:5]:
             lines.append(f"    {endpoint}: {earlier[endpoint]:.1f} ps at {stage}, {final[endpoint]:.1f} ps final")
         for endpoint in unmatched[:5]:
