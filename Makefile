@@ -43,10 +43,11 @@ early: $(FLOW_DIR)/8_scan_stitch.odb
 # checks on the same build. Runs outside CI.
 FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
 .PHONY: signoff own-checks
 signoff: layout views
 	status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/zrop || status=1; \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  exit $$status
 

@@ -131,6 +131,12 @@ Each row adds one change to the row it names.
      - -14.9 %
      - +1.1 %
      - +85 / +5.4
+   * - K
+     - J with the clock tree margin at 140 ps, as committed but for the route margin
+     - 38
+     - -12.2 %
+     - +2.4 %
+     - +128 / +7.1
 
 Each change removed the group that it aimed at, but the count also moves by about 15 from trial to trial
 as placement changes, so only the groups are read, not single counts:
@@ -151,8 +157,8 @@ Fix
 ---
 
 The flow takes the changes of J: rasterizer handshake centred, clock gate enables buffered, port strip,
-banks upside down and port registers under their pins. The clock tree stage lost up to 134 ps in H to J,
-so its margin rises from 120 to 140 ps. The layer values moved by at most 3.1% (M6) on J and are kept,
+banks upside down and port registers under their pins. The clock tree stage lost up to 134 ps in H to K
+and global routing up to 59 ps in K, so their margins rise from 120 to 140 ps and from 55 to 70 ps. The layer values moved by at most 3.1% (M6) on J and are kept,
 since a refit would raise the estimates, which are already high on the failing paths. The run with the
 committed flow is R08.
 
