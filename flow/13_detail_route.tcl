@@ -25,6 +25,7 @@ puts "router violations $violations, antenna violations $antennas"
 save_stage 13_detail_route
 
 # TIMING ON EXTRACTED WIRES
+set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/13_detail_route.spef
 read_spef $build/13_detail_route.spef

@@ -21,6 +21,7 @@ write_def $build/final/$design.def
 write_verilog -remove_cells [concat $TECH_FILL_CELLS $TECH_TAP_CELL] $build/final/$design.v
 
 # TIMING ON EXTRACTED WIRES
+set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/final/$design.spef
 read_spef $build/final/$design.spef

@@ -33,7 +33,25 @@ set route_adjustments {M2 0.30 M3 0.20 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
 
 # DETAILED ROUTE
 set route_iterations 64
+
+# EXTRACTION
+# The kit's technology LEF gives the cuts no resistance, and extraction would then leave the vias out
+# of every net, 44% of the resistance of this block. The cuts take the per-cut values of the kit's own
+# layer settings before each extraction.
 set extraction_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set kit_layer_settings $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+proc set_cut_resistance {} {
+  set file [open $::kit_layer_settings]
+  set cuts [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $file]]
+  close $file
+  if {[llength $cuts] == 0} {
+    error "$::kit_layer_settings gives no via resistance"
+  }
+  foreach {line layer kilohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
 
 # PATH REPORTS
 # Each stage writes its worst setup paths at SS and the setup slack of every endpoint, for the

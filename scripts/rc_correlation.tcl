@@ -14,14 +14,16 @@ foreach lef [concat $TECH_LEF $TECH_CELL_LEFS $TECH_MACRO_LEFS] {
 read_def $::env(RC_DEF)
 
 # OPENRCX EXTRACTION
-# Paths are timed on the extraction that the final layout gets. A second one keeps every wire
-# segment a resistor of its own, with the places of its nodes, so that the capacitance can be put
-# to the layers of the segments.
+# A first extraction keeps every wire segment a resistor of its own, with the places of its nodes,
+# so that the capacitance can be put to the layers of the segments. Its cuts have no resistance, so
+# that no via joins a segment's resistor. Paths are then timed on the extraction that the final
+# layout gets, with the kit's via resistance.
 if {$step eq "extract"} {
-  extract_parasitics -ext_model_file $extraction_rules
-  write_spef $work/extracted.spef
   extract_parasitics -ext_model_file $extraction_rules -max_res 0
   write_spef -coordinates $work/extracted_segments.spef
+  set_cut_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $work/extracted.spef
   exit
 }
 

@@ -86,6 +86,7 @@ write_db $eco_dir/$design.odb
 write_def $eco_dir/$design.def
 write_verilog -remove_cells [concat $TECH_FILL_CELLS $TECH_TAP_CELL] $eco_dir/$design.v
 
+set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/$design.spef
 read_spef $eco_dir/$design.spef
