@@ -37,7 +37,7 @@ TECH_KIT_FILES := $(FLOW_HOME)/platforms/asap7/config.mk $(FLOW_HOME)/platforms/
   $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 $(TECH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,tech/setup.py tech/cells.tsv $(TECH_KIT_FILES),$(shell ls -l $(FLOW_HOME)/platforms/asap7/lib/NLDM 2>/dev/null | md5sum))
+	$(call content_stamp,tech/setup.py tech/cells.tsv $(TECH_KIT_FILES),$(shell cat $(FLOW_HOME)/platforms/asap7/lib/NLDM/* 2>/dev/null | md5sum))
 
 $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: $(TECH_DIR)/inputs.sha256
 	$(PYTHON) tech/setup.py --out $(TECH_DIR)
