@@ -56,3 +56,19 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,857 / 14,348
+   * - R06 own checks fail
+     - faults planted in copies of the R05 build
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R07 layer RC diagnosis
+     - ten trial layouts, routed and extracted
+     - +81 to +128 (flow extraction)
+     - 0
+     - +4.3 to +8.3
+     - 0
+     -
+     -
