@@ -40,7 +40,7 @@ early: $(FLOW_DIR)/8_scan_stitch.odb
 
 # SIGN-OFF
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the project's own
-# checks on the same build. Runs outside CI.
+# checks and the view checks on the same build. Runs outside CI.
 FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
@@ -49,6 +49,7 @@ signoff: layout views
 	status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory views-check views-budgets || status=1; \
 	  exit $$status
 
 own-checks: layout

@@ -15,6 +15,30 @@ if {$view eq "abstract"} {
   exit
 }
 
+# PARASITICS
+# The kit has one set of extraction rules, so one extraction serves every corner.
+if {$view eq "parasitics"} {
+  read_db $build/15_final.odb
+  set_cut_resistance
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $::env(VIEW_SPEF)
+  exit
+}
+
+# The parasitics are read before the constraints, whose port budgets are taken from the mean clock
+# arrival, and again after them, since the timer keeps the loads that it saw when the constraints
+# first asked for an arrival.
+proc read_constraints_on_parasitics {sdc spefs} {
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  dict for {corner spef} $spefs {
+    read_spef -corner $corner $spef
+  }
+}
+
 # TIMING MODEL OF ONE CORNER
 # The constraints come from a copy without set_driving_cell, since the model would count the
 # port driver into every arc.
@@ -23,26 +47,40 @@ if {$view eq "liberty"} {
   set corner $::env(VIEW_CORNER)
   define_corners $corner
   foreach lib [concat [set ::TECH_LIBS_[string toupper $corner]] $TECH_MACRO_LIBS] {
-    read_liberty $lib
+    read_liberty -corner $corner $lib
   }
   read_db $build/15_final.odb
-  read_sdc $::env(VIEW_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $build/final/$design.spef
+  read_constraints_on_parasitics $::env(VIEW_SDC) [list $corner $views/${design}_$corner.spef]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   exit
 }
 
 # CONSTRAINTS OF ONE MODE, AS BUILT
+# Every corner is loaded, so that each port budget's reference register sits at the mean clock
+# arrival at all of them.
 if {$view eq "sdc"} {
-  foreach lib [concat $TECH_LIBS_SS $TECH_MACRO_LIBS] {
-    read_liberty $lib
+  set corners $::env(VIEW_CORNERS)
+  define_corners {*}$corners
+  set spefs {}
+  foreach corner $corners {
+    foreach lib [concat [set ::TECH_LIBS_[string toupper $corner]] $TECH_MACRO_LIBS] {
+      read_liberty -corner $corner $lib
+    }
+    dict set spefs $corner $views/${design}_$corner.spef
   }
   read_db $build/15_final.odb
-  read_sdc $::env(VIEW_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $build/final/$design.spef
-  write_sdc $views/${design}_$::env(VIEW_MODE).sdc
+  read_constraints_on_parasitics $::env(VIEW_SDC) $spefs
+  set sdc $views/${design}_$::env(VIEW_MODE).sdc
+  write_sdc $sdc
+
+  # With several corners loaded, the port drivers are written with the first corner's library,
+  # which no other corner has. The name is dropped, as in the committed constraints.
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  set file [open $sdc w]
+  puts -nonewline $file [regsub -all {set_driving_cell -library \S+ } $text {set_driving_cell }]
+  close $file
   exit
 }
 

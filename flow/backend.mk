@@ -45,7 +45,7 @@ $(FINAL_DIR)/$(FLOW_DESIGN).png: $(FLOW_DIR)/stamps/final_picture | $(FINAL_DIR)
 
 # HAND-OFF VIEWS
 # Timing models are written one corner a session, from constraints without set_driving_cell. The
-# kit has one set of extraction rules, so the parasitics of every corner come from one extraction.
+# kit has one set of extraction rules, so the parasitics of every corner are copies of one extraction.
 $(FLOW_DIR)/stamps/views: $(FLOW_DIR)/stamps/15_final FORCE
 	$(call content_stamp,flow/16_views.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(FLOW_DIR)/stamps/15_final,$(PNR))
 
@@ -56,27 +56,46 @@ $(VIEWS_DIR)/sdc/%.sdc: $(FLOW_SDC_DIR)%.sdc $(FLOW_DIR)/stamps/views
 	sed '/set_driving_cell/d' $< > $@
 
 VIEW_SDC_COPIES = $(patsubst $(FLOW_SDC_DIR)%,$(VIEWS_DIR)/sdc/%,$(wildcard $(FLOW_SDC_DIR)*.sdc))
+VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef)
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v &: $(FLOW_DIR)/stamps/views | $(FLOW_DIR)/15_final.odb
 	VIEW=abstract $(FLOW_ENV) $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_DIR)/stamps/views $(VIEW_SDC_COPIES) | $(FINAL_DIR)/$(FLOW_DESIGN).spef
+$(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef: $(FLOW_DIR)/stamps/views | $(FLOW_DIR)/15_final.odb
+	@mkdir -p $(dir $@)
+	VIEW=parasitics VIEW_SPEF=$@ $(FLOW_ENV) $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_parasitics.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/views_parasitics.log; exit 1; }
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef
+	cp $< $@
+
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_DIR)/stamps/views $(VIEW_SDC_COPIES) $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef
 	VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FLOW_SDC)) $(FLOW_ENV) $(PNR) flow/16_views.tcl \
 	  > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: $(FLOW_DIR)/stamps/views | $(FINAL_DIR)/$(FLOW_DESIGN).spef
-	VIEW=sdc VIEW_MODE=$* VIEW_SDC=$(FLOW_SDC_DIR)$(FLOW_DESIGN)_$*.sdc $(FLOW_ENV) $(PNR) flow/16_views.tcl \
-	  > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(FLOW_DIR)/stamps/views | $(FINAL_DIR)/$(FLOW_DESIGN).spef
-	cp $(FINAL_DIR)/$(FLOW_DESIGN).spef $@
+$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
+	VIEW=sdc VIEW_MODE=$* VIEW_SDC=$(FLOW_SDC_DIR)$(FLOW_DESIGN)_$*.sdc VIEW_CORNERS="$(VIEW_CORNERS)" $(FLOW_ENV) \
+	  $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+
+# VIEW CHECKS
+# Each view is loaded once by the open timer, OpenROAD or KLayout, as chip integration reads it, and
+# any warning or error fails the check. The port budgets compare the timing models with the constraints.
+$(VIEWS_DIR)/check.txt: scripts/check_views.py scripts/check_views.tcl $(VIEW_FILES)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --work $(VIEWS_DIR)/check --report $@.part
+	mv $@.part $@
+
+$(VIEWS_DIR)/port_budgets.txt: scripts/port_budgets.py scripts/port_budgets.tcl $(VIEW_FILES)
+	$(PYTHON) scripts/port_budgets.py --views $(VIEWS_DIR) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
+	  --corners $(VIEW_CORNERS) --work $(VIEWS_DIR)/budgets --report $@.part
+	mv $@.part $@
 
 # OWN CHECKS OF THE LAYOUT
 # Each exits non-zero when its target is missed; sign-off measures the rest.
@@ -119,13 +138,19 @@ $(ECO_DIR)/$(FLOW_DESIGN).gds: $(ECO_DIR)/$(FLOW_DESIGN).def flow/merge_gds.py
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --cells $(TECH_GDS) --macros $(TECH_MACROS) \
 	  --top $(FLOW_DESIGN) --out $@ > $(FLOW_DIR)/logs/eco_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/eco_gds.log; exit 1; }
 
-.PHONY: layout views layout-checks eco $(addprefix flow-,$(BACKEND_STAGES))
+.PHONY: layout views views-check views-budgets layout-checks eco $(addprefix flow-,$(BACKEND_STAGES))
 $(foreach stage,$(BACKEND_STAGES),$(eval flow-$(stage): $(FLOW_DIR)/$(stage).odb))
 
 layout: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(FINAL_DIR)/$(FLOW_DESIGN).png
 	cat $(FLOW_DIR)/reports/15_final.txt
 
 views: $(VIEW_FILES)
+
+views-check: $(VIEWS_DIR)/check.txt
+	cat $<
+
+views-budgets: $(VIEWS_DIR)/port_budgets.txt
+	cat $<
 
 layout-checks:
 	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; exit $$failed
