@@ -4,7 +4,8 @@ ZROP design review
 
 The review was made on the plan before design work, by reviewers who had no part in it and worked concrete
 cases. Rows SR-1 to SR-6 come from a second review of the plan, and each of their cases failed on the plan as
-then written. The ZROP specification carries every fix. Bench runs are named by their ``test`` argument, with the sections of the run that hold the case.
+then written. Row MC-1 is a counterexample of the pipeline model, not of a review. The ZROP specification
+carries every fix. Bench runs are named by their ``test`` argument, with the sections of the run that hold the case.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,10 @@ then written. The ZROP specification carries every fix. Bench runs are named by 
      - high
      - Either reset clears both counts. A completion of an entry popped before the reset is not counted.
      - test=ring_reset (fifo_transfer), test=min_resets
+   * - MC-1
+     - Found by the pipeline model. A quad in S3 hit way W of a set in the cycle in which the miss logic took W
+       as its victim, and entered S4 on a line that the miss had given to another tile.
+     - high
+     - The victim is checked again in the commit cycle, with S3 held, and a way with a quad of the in-flight
+       table on it is refused. The miss then takes another way.
+     - test=fill_evict (victim_s3_hit), pipeline model

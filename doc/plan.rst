@@ -80,6 +80,111 @@ The macros are single-port without a write mask, so every partial write is a rea
 is typical only (218 ps clock-to-output, 50 ps setup and hold), so every macro timing figure below is an
 estimate. The project writes its own simulation model for both macro types, with ordinary writes.
 
+Macro enables
+-------------
+
+An enabled macro draws 6 to 8 mW whether or not its data is used. A macro is therefore enabled only in a cycle
+in which it reads or writes for a quad, a fill, an eviction, HiZ maintenance or a flush, as the table lists,
+and every read has a named user of its data. In every other cycle its enable is low, and in particular while
+the unit is idle and while the core reset is held. The banks and staging buffers are also idle during the HiZ
+sweep.
+
+.. list-table:: Accesses that may enable a macro
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - Macros
+     - Access
+     - Cycle and count
+     - Data used by
+   * - ``hiz0`` to ``hiz3``
+     - S1 read
+     - The cycle in which the quad moves from S1 to S2. One read of its tile's word per accepted quad
+     - S2 word register
+   * -
+     - Entry read
+     - After a miss commits its line, one read of the missing tile's word per allocation
+     - Fill slot (cleared or not, line bounds)
+   * -
+     - Bound write-back
+     - A read and, two cycles later, a write of the evicted tile's word, once per dirty eviction, flush
+       included
+     - Merged into the write
+   * -
+     - Sweep
+     - All four macros written at addresses 0 to 255 on 256 consecutive cycles, after each core reset ends and
+       on each clear
+     -
+   * -
+     - Flush scan
+     - One read of each of the 1,024 words, and one write of each word that holds a cleared entry
+     - Clear tiles and their bounds
+   * - ``bank0`` to ``bank3``
+     - S4 read
+     - The cycle in which S4 takes a quad that the HiZ test neither rejected nor let skip the cache, replays
+       included. One read of the quad's bank, at most one bank a cycle
+     - S5 bank data register
+   * -
+     - S7 write
+     - Three cycles after that quad's S4 read, same bank and address, for a quad that passes a pixel with
+       depth write on
+     -
+   * -
+     - Eviction read
+     - Four consecutive cycles, all four banks at words 0 to 3 of the line, once per dirty victim and per
+       dirty line of a flush
+     - Tile buffer
+   * -
+     - Fill write
+     - While the fill holds the banks, each of the line's 16 words once (two banks a cycle at
+       ``COMPRESS_PIXELS`` 8), once per tile read from L2. A cleared tile takes none
+     -
+   * - ``stage_fill``
+     - Beat write
+     - One per R beat taken, in R order, at the beat's slot, half and index
+     -
+   * -
+     - Beat read
+     - One per beat of a fill (4 compressed, 8 raw), as the fill writer hands it on
+     - Decompressor
+   * - ``stage_evict``
+     - Beat write
+     - The 4 compressed beats of every dirty write-back as they are made, and the 8 raw beats when the tile
+       does not fit
+     -
+   * -
+     - Beat read
+     - One per W beat of a write-back burst. The clear tiles of a flush are not staged
+     - W channel
+
+Over a run the four banks together are then enabled for the S4 reads, the S7 writes, 16 bank cycles per dirty
+write-back and 16 per fill, and each staging buffer for its beats. The bench checks the rule at the port of
+every macro model in every run:
+
+- No enable is high while the unit is idle (from STATUS reading idle until the next quad or ring write),
+  while the core reset is held, or, for banks and staging buffers, during the sweep.
+- The accesses of each edge form one of the patterns above. Outside the sweep at most one HiZ macro is
+  enabled, and outside a fill or eviction at most one bank reads and one bank writes. An S4 read needs a
+  covered quad of that bank, set and word, accepted at least four edges before, that has not read yet. An S7
+  write needs the S4 read of its word three edges before. A staging read needs a beat written and not yet
+  read. A HiZ read outside a write-back and the flush scan must be of a word of a quad accepted since the last
+  idle point.
+- At every idle point the counts since the previous one equal those that the traffic at the unit's ports
+  gives. S4 reads are the covered quads less the ``QUADS_REJECTED`` increase, and less the ``QUADS_TRIVIAL``
+  increase when depth write was off. S7 writes are counted per bank, eviction reads and bound write-backs
+  against the dirty write-backs that reach L2, fill writes against the first-half AR bursts, and the staging
+  beats, sweeps and flush accesses as the table gives them.
+
+The frozen RTL departs from the rule in two ways, which the bench allows, counts and prints at the end of
+each run:
+
+- The S1 read is repeated in every cycle in which the quad waits in S1 for S2, because the read enable
+  follows the S1 valid and not the move to S2. The bench therefore checks only that every quad and every
+  fill has its HiZ read, and not that there are no others. In the workload run most S1 reads are such
+  repeats.
+- While the core reset is held, all four HiZ macros write word 0 in every cycle, because the reset starts
+  the sweep.
+
 
 Formats
 =======
@@ -593,7 +698,7 @@ reported:
      - hazards (dr02)
    * - Victim skips the way hit in S3
      - A quad in S3 hits way W in the cycle that the miss logic takes W, and enters S4 on a line of another tile
-     - random traffic only
+     - fill_evict (victim_s3_hit)
    * - Fill waits for the write-back (pipeline)
      - Tile T is refilled while its write-back is outstanding, and written back twice
      - fill_evict (refill_during_write_back, five_tiles)

@@ -345,6 +345,7 @@ module zrop_tb;
     step_off_edges();
     if (value === 1'b0) begin
       rst_n_fall_time = $realtime;
+      macro_quiet = 1'b0;
     end else begin
       rst_n_rise_time = $realtime;
     end
@@ -412,6 +413,98 @@ module zrop_tb;
   longint last_accept_cycle;
   longint last_dispatch_cycle;
   longint dispatch_shown_since;
+
+  // MACRO PORT STATE
+  // Macro index: hiz0 to hiz3, bank0 to bank3, stage_fill, stage_evict
+  localparam int MACROS = 10;
+  localparam int HIZ0 = 0;
+  localparam int BANK0 = 4;
+  localparam int STAGE_FILL = 8;
+  localparam int STAGE_EVICT = 9;
+  localparam int READ_AFTER_ACCEPT = 4;            // a quad accepted at edge 0 reads its bank at edge 4 at the earliest
+  localparam int FLUSH_WORDS = 1024;
+
+  string       macro_names [MACROS];
+  int          macro_of_large [$];                 // macro index of each fakeram_256x128 instance
+  int          macro_of_small [$];                 // and of each fakeram7_64x256 instance
+  bit          macro_check_on;                     // every macro found, accesses taken
+  bit          macro_quiet;                        // the unit reported idle and has had no work since
+  bit          macro_held_last;                    // core reset maybe held at the previous edge
+  bit          macro_sure_last;                    // core reset surely held at the previous edge
+  bit          port_enable [MACROS];
+  bit          port_unknown [MACROS];
+  bit          port_write [MACROS];
+  logic [7:0]  port_addr [MACROS];
+
+  // Work handed to the unit since the last checkpoint
+  int          hiz_quads [4];                      // accepted quads by HiZ macro
+  int          hiz_fills [4];                      // first-half AR bursts by HiZ macro of the tile
+  int          hiz_live [int];                     // HiZ words of quads accepted, macro * 256 + word
+  longint      bank_waiting [256][$];              // acceptance edges of covered quads by bank, set and word
+  int          bank_writers [4];                   // quads that pass a pixel with depth write on, by bank
+  int          fills_asked;
+  int          wb_tiles [4];                       // dirty write-backs landed, by HiZ macro of the tile
+  int          wb_raw;
+  int          clear_words [int];                  // HiZ words of clear tiles written by a flush
+  int          flushes_taken;
+  int          sweeps_due;
+  int          r_beats [$];                        // half and beat of R beats taken, not yet staged
+  int          ar_halves [$];
+  int          r_beat_count;
+
+  // Accesses seen since the last checkpoint
+  int          pipe_reads;
+  int          pipe_writes [4];
+  int          evictions_read;
+  int          fills_written;
+  int          hiz_other_reads [4];
+  int          hiz_wb [4];
+  int          scan_reads;
+  int          scans_done;
+  int          flush_writes;
+  int          sweeps_done;
+  int          fill_stage_writes;
+  int          fill_stage_reads;
+  int          evict_stage_writes;
+  int          evict_stage_reads;
+
+  int          covered_quads;
+  int          write_off_quads;
+  logic [31:0] rejected_seen;                      // QUADS_REJECTED and QUADS_TRIVIAL at the last checkpoint
+  logic [31:0] trivial_seen;
+
+  // Run totals of what the frozen RTL does beyond the rule
+  longint      hiz_extra_reads;
+  longint      reset_sweep_writes;
+
+  // Access trackers
+  bit          fill_active;
+  int          fill_line;
+  bit [15:0]   fill_words;
+  bit          evict_active;
+  int          evict_line;
+  int          evict_next;
+  longint      evict_edge;
+  int          last_evicted_line;
+  int          sweep_next;                         // next sweep address, 0 when no sweep runs
+  longint      sweep_edge;
+  bit          flush_window;
+  bit          scan_read [FLUSH_WORDS];
+  int          scan_count;
+  bit          scan_unwritten [FLUSH_WORDS];
+  longint      read_edge [4];                      // bank pipeline reads of the last four edges
+  int          read_key [4];
+  bit          fill_staged [64];
+  bit          evict_staged [64];
+
+  typedef struct {
+    longint edge_seen;
+    int     macro;
+    int     addr;
+    bit     write_back;
+  } hiz_read_t;
+
+  hiz_read_t   hiz_pending [$];
 
   // RASTERIZER DRIVER
   typedef struct {
@@ -605,6 +698,7 @@ module zrop_tb;
     end
     last_accept_cycle = cycle;
     accept_cycle_of[int'(prim)] = cycle;
+    macro_quad_accepted(x, y, coverage, write, passed);
   endfunction
 
   function automatic void dispatch_quad();
@@ -671,12 +765,16 @@ module zrop_tb;
         if (landed.half == 0) begin
           if (tile_cleared[landed.tile] && !tile_dirty_cleared[landed.tile]) begin
             clear_tile_writes++;
+            clear_words[hiz_macro_of_tile(landed.tile) * 256 + hiz_word_of_tile(landed.tile)] = 1;
           end else begin
             model_evictions++;
+            wb_tiles[hiz_macro_of_tile(landed.tile)]++;
           end
           tile_cleared[landed.tile] = 1'b0;
           tile_dirty_cleared[landed.tile] = 1'b0;
           tile_written[landed.tile] = 1'b1;
+        end else begin
+          wb_raw++;
         end
         if (landed.half == 1 || beats[0][31]) begin
           decode_tile(beats, pixels);
@@ -818,6 +916,7 @@ module zrop_tb;
     if (core_resync_due && ended == 0) begin
       core_resync_due = 1'b0;
       model_core_reset();
+      macro_restart();
       cfg[0] = CONTROL_RESET;
       cfg[1] = CLEAR_DEPTH_RESET;
       cfg[2] = 32'h0;
@@ -870,6 +969,728 @@ module zrop_tb;
       $finish;
     end
   end
+
+  // MACRO PORT CHECK
+  // The models record every edge at which a macro's enable is not low. Each access must be one that the
+  // schedules give to a quad, a fill, an eviction, HiZ maintenance or a flush, and none may come while the
+  // unit is idle.
+  function automatic void macro_violation(string text);
+    fail({"macro enable: ", text});
+    $error("macro enable: %s", text);
+  endfunction
+
+  function automatic bit text_has(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int macro_index(string path);
+    for (int m = 0; m < MACROS; m++) begin
+      if (text_has(path, macro_names[m])) begin
+        return m;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int hiz_macro_of_tile(int tile);
+    return ((tile >> 6) & 1) * 2 + (tile & 1);
+  endfunction
+
+  function automatic int hiz_word_of_tile(int tile);
+    return ((tile >> 8) & 15) * 16 + ((tile >> 2) & 15);
+  endfunction
+
+  // The check runs only when all ten macros stand in the design under their instance names.
+  function automatic void macro_find();
+    bit found [MACROS];
+    macro_names = '{"hiz0", "hiz1", "hiz2", "hiz3", "bank0", "bank1", "bank2", "bank3", "stage_fill", "stage_evict"};
+    foreach (fakeram_256x128_ports::names[i]) begin
+      int m;
+      m = macro_index(fakeram_256x128_ports::names[i]);
+      macro_of_large.push_back(m);
+      if (m < 0 || m >= STAGE_FILL || found[m]) begin
+        fail($sformatf("macro port check: unexpected 256 x 128 macro %s", fakeram_256x128_ports::names[i]));
+      end else begin
+        found[m] = 1'b1;
+      end
+    end
+    foreach (fakeram7_64x256_ports::names[i]) begin
+      int m;
+      m = macro_index(fakeram7_64x256_ports::names[i]);
+      macro_of_small.push_back(m);
+      if (m < STAGE_FILL || found[m]) begin
+        fail($sformatf("macro port check: unexpected 64 x 256 macro %s", fakeram7_64x256_ports::names[i]));
+      end else begin
+        found[m] = 1'b1;
+      end
+    end
+    macro_check_on = 1'b1;
+    for (int m = 0; m < MACROS; m++) begin
+      if (!found[m]) begin
+        fail($sformatf("macro port check cannot run: no model instance for %s", macro_names[m]));
+        macro_check_on = 1'b0;
+      end
+    end
+    fakeram_256x128_ports::watched = macro_check_on;
+    fakeram7_64x256_ports::watched = macro_check_on;
+  endfunction
+
+  // Work and accesses since the last checkpoint
+  function automatic void macro_interval_clear();
+    for (int m = 0; m < 4; m++) begin
+      hiz_quads[m] = 0;
+      hiz_fills[m] = 0;
+      bank_writers[m] = 0;
+      wb_tiles[m] = 0;
+      pipe_writes[m] = 0;
+      hiz_other_reads[m] = 0;
+      hiz_wb[m] = 0;
+    end
+    hiz_live.delete();
+    for (int k = 0; k < 256; k++) begin
+      bank_waiting[k].delete();
+    end
+    fills_asked = 0;
+    covered_quads = 0;
+    write_off_quads = 0;
+    wb_raw = 0;
+    clear_words.delete();
+    flushes_taken = 0;
+    sweeps_due = 0;
+    pipe_reads = 0;
+    evictions_read = 0;
+    fills_written = 0;
+    scan_reads = 0;
+    scans_done = 0;
+    flush_writes = 0;
+    sweeps_done = 0;
+    fill_stage_writes = 0;
+    fill_stage_reads = 0;
+    evict_stage_writes = 0;
+    evict_stage_reads = 0;
+    flush_window = 1'b0;
+    scan_count = 0;
+    for (int w = 0; w < FLUSH_WORDS; w++) begin
+      scan_read[w] = 1'b0;
+      scan_unwritten[w] = 1'b0;
+    end
+  endfunction
+
+  // The core reset drops every access in progress, and the sweep after it is the first work.
+  function automatic void macro_restart();
+    macro_interval_clear();
+    sweeps_due = 1;
+    rejected_seen = '0;
+    trivial_seen = '0;
+    fill_active = 1'b0;
+    evict_active = 1'b0;
+    hiz_pending.delete();
+    r_beats.delete();
+    ar_halves.delete();
+    r_beat_count = 0;
+    for (int a = 0; a < 64; a++) begin
+      fill_staged[a] = 1'b0;
+      evict_staged[a] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++) begin
+      read_edge[s] = -1;
+    end
+    macro_quiet = 1'b0;
+  endfunction
+
+  function automatic void macro_quad_accepted(logic [7:0] x, logic [7:0] y, logic [3:0] coverage, bit write,
+                                              logic [3:0] passed);
+    int hiz;
+    int waiting;
+    int bank;
+    macro_quiet = 1'b0;
+    hiz = int'({y[2], x[2]});
+    hiz_quads[hiz]++;
+    hiz_live[hiz * 256 + int'({y[7:4], x[7:4]})] = 1;
+    if (coverage != 4'd0) begin
+      bank = int'({y[0], x[0]});
+      waiting = bank * 64 + int'({y[3:2], x[3:2]}) * 4 + int'({y[1], x[1]});
+      bank_waiting[waiting].push_back(cycle);
+      covered_quads++;
+      if (!write) begin
+        write_off_quads++;
+      end
+      if (write && passed != 4'd0) begin
+        bank_writers[bank]++;
+      end
+    end
+  endfunction
+
+  function automatic void macro_command_taken(logic [1:0] code);
+    macro_quiet = 1'b0;
+    if (code == CMD_FLUSH) begin
+      flush_window = 1'b1;
+      flushes_taken++;
+    end
+    if (code == CMD_CLEAR) begin
+      sweeps_due++;
+    end
+  endfunction
+
+  // Banks: S4 reads and S7 writes of single words, eviction reads of four, fill writes of two
+  function automatic void macro_bank_edge();
+    int reads;
+    int writes;
+    int read_bank;
+    int write_bank;
+    int read_addr;
+    int write_addr;
+    int first_addr;
+    bit same;
+    reads = 0;
+    writes = 0;
+    read_bank = 0;
+    write_bank = 0;
+    read_addr = 0;
+    write_addr = 0;
+    first_addr = -1;
+    same = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      if (port_enable[BANK0 + b]) begin
+        if (port_write[BANK0 + b]) begin
+          writes++;
+          write_bank = b;
+          write_addr = int'(port_addr[BANK0 + b]);
+        end else begin
+          reads++;
+          read_bank = b;
+          read_addr = int'(port_addr[BANK0 + b]);
+        end
+        if (first_addr < 0) begin
+          first_addr = int'(port_addr[BANK0 + b]);
+        end else if (int'(port_addr[BANK0 + b]) != first_addr) begin
+          same = 1'b0;
+        end
+      end
+    end
+
+    // Fill: the words of one line, each written once
+    if (writes >= 2) begin
+      int line;
+      line = first_addr >> 2;
+      if (reads != 0 || !same) begin
+        macro_violation($sformatf("%0d bank writes and %0d reads at different addresses in one edge", writes, reads));
+      end
+      if (evict_active) begin
+        macro_violation($sformatf("fill write during the eviction read of line %0d", evict_line));
+        evict_active = 1'b0;
+      end
+      if (!fill_active) begin
+        fill_active = 1'b1;
+        fill_line = line;
+        fill_words = '0;
+      end else if (line != fill_line) begin
+        macro_violation($sformatf("fill of line %0d began before the fill of line %0d had written every word", line,
+                                  fill_line));
+        fill_line = line;
+        fill_words = '0;
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (port_enable[BANK0 + b] && port_write[BANK0 + b]) begin
+          int word;
+          word = b * 4 + (int'(port_addr[BANK0 + b]) & 3);
+          if (fill_words[word]) begin
+            macro_violation($sformatf("fill wrote word %0d of line %0d twice", word, line));
+          end
+          fill_words[word] = 1'b1;
+        end
+      end
+      if (fill_words == '1) begin
+        fills_written++;
+        fill_active = 1'b0;
+      end
+      return;
+    end
+
+    // Eviction: all four banks read on four edges in a row, words 0 to 3 of one line
+    if (reads == 4 && same) begin
+      int line;
+      int word;
+      line = first_addr >> 2;
+      word = first_addr & 3;
+      if (fill_active) begin
+        macro_violation($sformatf("eviction read during the fill of line %0d", fill_line));
+      end
+      if (word == 0) begin
+        if (evict_active) begin
+          macro_violation($sformatf("eviction read of line %0d stopped after %0d edges", evict_line, evict_next));
+        end
+        evict_active = 1'b1;
+        evict_line = line;
+        evict_next = 1;
+      end else if (!evict_active || word != evict_next || line != evict_line || evict_edge != cycle - 1) begin
+        macro_violation($sformatf("eviction read of line %0d word %0d out of order", line, word));
+        evict_active = 1'b0;
+      end else begin
+        evict_next++;
+      end
+      evict_edge = cycle;
+      if (evict_active && evict_next == 4) begin
+        evictions_read++;
+        last_evicted_line = line;
+        evict_active = 1'b0;
+      end
+      return;
+    end
+    if (evict_active) begin
+      macro_violation($sformatf("eviction read of line %0d stopped after %0d edges", evict_line, evict_next));
+      evict_active = 1'b0;
+    end
+    if (reads == 0 && writes == 0) begin
+      return;
+    end
+
+    // Pipeline: at most one S4 read and one S7 write
+    if (fill_active) begin
+      macro_violation($sformatf("bank access by a quad while the fill of line %0d holds the banks", fill_line));
+    end
+    if (reads > 1 || writes > 1) begin
+      macro_violation($sformatf("%0d bank reads and %0d bank writes in one edge", reads, writes));
+      return;
+    end
+    if (writes == 1) begin
+      int slot;
+      slot = int'((cycle - 3) % 4);
+      if (read_edge[slot] != cycle - 3 || read_key[slot] != write_bank * 256 + write_addr) begin
+        macro_violation($sformatf("bank%0d written at %h with no S4 read of that word three edges before", write_bank,
+                                  8'(write_addr)));
+      end
+      pipe_writes[write_bank]++;
+    end
+    if (reads == 1) begin
+      int  waiting;
+      bit  matched;
+      waiting = read_bank * 64 + (read_addr >> 4) * 4 + (read_addr & 3);
+      matched = 1'b0;
+      foreach (bank_waiting[waiting][i]) begin
+        if (bank_waiting[waiting][i] <= cycle - READ_AFTER_ACCEPT) begin
+          bank_waiting[waiting].delete(i);
+          matched = 1'b1;
+          break;
+        end
+      end
+      if (!matched) begin
+        macro_violation($sformatf("bank%0d read at %h with no accepted quad of that word waiting for its read",
+                                  read_bank, 8'(read_addr)));
+      end
+      read_edge[int'(cycle % 4)] = cycle;
+      read_key[int'(cycle % 4)] = read_bank * 256 + read_addr;
+      pipe_reads++;
+    end
+  endfunction
+
+  // A HiZ read two edges old is a bound write-back read when its write has come, else a flush scan read,
+  // else the S1 or allocation read of a quad's tile.
+  function automatic void hiz_resolve(longint oldest);
+    while (hiz_pending.size() != 0 && hiz_pending[0].edge_seen <= oldest) begin
+      hiz_read_t read;
+      int        key;
+      read = hiz_pending.pop_front();
+      key = read.macro * 256 + read.addr;
+      if (read.write_back) begin
+        continue;
+      end
+      if (flush_window && !scan_read[key]) begin
+        scan_read[key] = 1'b1;
+        scan_unwritten[key] = 1'b1;
+        scan_reads++;
+        scan_count++;
+        if (scan_count == FLUSH_WORDS) begin
+          scans_done++;
+          scan_count = 0;
+          for (int w = 0; w < FLUSH_WORDS; w++) begin
+            scan_read[w] = 1'b0;
+          end
+        end
+      end else if (hiz_live.exists(key)) begin
+        hiz_other_reads[read.macro]++;
+      end else begin
+        macro_violation($sformatf("hiz%0d read at word %0d, which no quad, allocation, bound write-back or flush asked for",
+                                  read.macro, read.addr));
+      end
+    end
+  endfunction
+
+  // HiZ store: the sweep writes all four macros, everything else uses one macro an edge
+  function automatic void macro_hiz_edge();
+    int count;
+    int macro;
+    int first_addr;
+    bit all_write;
+    bit same;
+    count = 0;
+    macro = 0;
+    first_addr = -1;
+    all_write = 1'b1;
+    same = 1'b1;
+    for (int m = 0; m < 4; m++) begin
+      if (port_enable[HIZ0 + m]) begin
+        count++;
+        macro = m;
+        all_write &= port_write[HIZ0 + m];
+        if (first_addr < 0) begin
+          first_addr = int'(port_addr[HIZ0 + m]);
+        end else if (int'(port_addr[HIZ0 + m]) != first_addr) begin
+          same = 1'b0;
+        end
+      end
+    end
+
+    if (count == 4 && all_write && same) begin
+      if (first_addr == 0) begin
+        if (sweep_next != 0) begin
+          macro_violation($sformatf("HiZ sweep started again after address %0d", sweep_next - 1));
+        end
+        sweep_next = 1;
+      end else if (first_addr == sweep_next && sweep_edge == cycle - 1) begin
+        sweep_next++;
+        if (sweep_next == 256) begin
+          sweeps_done++;
+          sweep_next = 0;
+        end
+      end else begin
+        macro_violation($sformatf("HiZ sweep wrote address %0d out of order", first_addr));
+        sweep_next = 0;
+      end
+      sweep_edge = cycle;
+      hiz_resolve(cycle - 2);
+      return;
+    end
+    if (sweep_next != 0) begin
+      macro_violation($sformatf("HiZ sweep stopped at address %0d", sweep_next));
+      sweep_next = 0;
+    end
+    if (count > 1) begin
+      macro_violation($sformatf("%0d HiZ macros enabled in one edge outside the sweep", count));
+      hiz_resolve(cycle - 2);
+      return;
+    end
+
+    if (count == 1 && port_write[HIZ0 + macro]) begin
+      bit found;
+      int key;
+      found = 1'b0;
+      key = macro * 256 + first_addr;
+      foreach (hiz_pending[i]) begin
+        if (hiz_pending[i].edge_seen == cycle - 2 && hiz_pending[i].macro == macro && hiz_pending[i].addr == first_addr
+            && !hiz_pending[i].write_back) begin
+          hiz_pending[i].write_back = 1'b1;
+          hiz_wb[macro]++;
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found) begin
+        if (flush_window && scan_unwritten[key]) begin
+          scan_unwritten[key] = 1'b0;
+          flush_writes++;
+        end else begin
+          macro_violation($sformatf("hiz%0d written at word %0d with neither its bound write-back read two edges before nor a flush scan read",
+                                    macro, first_addr));
+        end
+      end
+    end
+    hiz_resolve(cycle - 2);
+    if (count == 1 && !port_write[HIZ0 + macro]) begin
+      hiz_pending.push_back('{cycle, macro, first_addr, 1'b0});
+    end
+  endfunction
+
+  // Staging buffers: every beat written once and read once, R beats in their order
+  function automatic void macro_stage_edge();
+    int addr;
+    if (port_enable[STAGE_FILL]) begin
+      addr = int'(port_addr[STAGE_FILL]);
+      if (port_write[STAGE_FILL]) begin
+        if (r_beats.size() == 0) begin
+          macro_violation($sformatf("stage_fill written at %0d with no R beat taken for it", addr));
+        end else begin
+          int beat;
+          beat = r_beats.pop_front();
+          if ((addr & 7) != beat) begin
+            macro_violation($sformatf("stage_fill took beat %0d of half %0d at address %0d", beat % 4, beat / 4, addr));
+          end
+        end
+        if (fill_staged[addr]) begin
+          macro_violation($sformatf("stage_fill beat at %0d written again before the fill read it", addr));
+        end
+        fill_staged[addr] = 1'b1;
+        fill_stage_writes++;
+      end else begin
+        if (!fill_staged[addr]) begin
+          macro_violation($sformatf("stage_fill read at %0d, which holds no beat waiting for the banks", addr));
+        end
+        fill_staged[addr] = 1'b0;
+        fill_stage_reads++;
+      end
+    end
+    if (port_enable[STAGE_EVICT]) begin
+      addr = int'(port_addr[STAGE_EVICT]);
+      if (port_write[STAGE_EVICT]) begin
+        evict_staged[addr] = 1'b1;
+        evict_stage_writes++;
+      end else begin
+        if (!evict_staged[addr]) begin
+          macro_violation($sformatf("stage_evict read at %0d, which holds no beat of a write-back", addr));
+        end
+        evict_staged[addr] = 1'b0;
+        evict_stage_reads++;
+      end
+    end
+  endfunction
+
+  // While the core is held in reset the frozen RTL writes the sweep's first word in every cycle, which is
+  // allowed and counted. Every other macro is idle.
+  function automatic void macro_reset_edge(bit held);
+    bit sweep_write;
+    int addr;
+    sweep_write = 1'b1;
+    addr = int'(port_addr[HIZ0]);
+    for (int m = 0; m < 4; m++) begin
+      sweep_write &= port_enable[HIZ0 + m] && port_write[HIZ0 + m] && int'(port_addr[HIZ0 + m]) == addr;
+    end
+    if (sweep_write) begin
+      if (addr == 0 && sweep_next == 1 && sweep_edge == cycle - 1) begin
+        reset_sweep_writes++;
+      end
+      sweep_next = (addr + 1) % 256;
+      sweep_edge = cycle;
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (held && port_enable[m] && !(sweep_write && addr == 0 && m < BANK0)) begin
+        macro_violation($sformatf("%s enabled while the core is held in reset", macro_names[m]));
+      end
+    end
+    fill_active = 1'b0;
+    evict_active = 1'b0;
+    hiz_pending.delete();
+  endfunction
+
+  // The enables seen at an edge were set by the state after the edge before, so the reset is taken from there.
+  function automatic void macro_edge();
+    bit maybe_then;
+    bit sure_then;
+    maybe_then = macro_held_last;
+    sure_then = macro_sure_last;
+    macro_held_last = held_maybe(core_track);
+    macro_sure_last = held_sure(core_track);
+    if (!core_track.ever) begin
+      return;
+    end
+    if (maybe_then || held_maybe(core_track)) begin
+      macro_reset_edge(sure_then);
+      return;
+    end
+
+    for (int m = 0; m < MACROS; m++) begin
+      if (port_unknown[m]) begin
+        macro_violation($sformatf("%s enable, write or address unknown", macro_names[m]));
+      end
+      if (port_enable[m]) begin
+        if (macro_quiet) begin
+          macro_violation($sformatf("%s enabled at address %h while the unit is idle", macro_names[m], port_addr[m]));
+        end
+        if (m >= BANK0 && sweep_next != 0) begin
+          macro_violation($sformatf("%s enabled during the HiZ sweep", macro_names[m]));
+        end
+      end
+    end
+    macro_bank_edge();
+    macro_hiz_edge();
+    macro_stage_edge();
+  endfunction
+
+  // AXI beats as the unit takes them. The unit may take a beat in the edges after rst_n falls, which the L2
+  // model no longer counts, so the port is read here whatever the reset.
+  always @(posedge clk) begin
+    if (core_track.ever) begin
+      if (axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        int surface;
+        int tile;
+        int half;
+        ar_halves.push_back(int'(axi_araddr[7]));
+        if (axi_araddr[7] == 1'b0) begin
+          fills_asked++;
+          if (l2.locate(axi_araddr, surface, tile, half)) begin
+            hiz_fills[hiz_macro_of_tile(tile)]++;
+          end
+        end
+      end
+      if (axi_rvalid === 1'b1 && axi_rready === 1'b1) begin
+        r_beats.push_back((ar_halves.size() != 0 ? ar_halves[0] : 0) * 4 + r_beat_count);
+        r_beat_count++;
+        if (r_beat_count == 4) begin
+          r_beat_count = 0;
+          if (ar_halves.size() != 0) begin
+            void'(ar_halves.pop_front());
+          end
+        end
+      end
+    end
+  end
+
+  // Accesses of the edge, taken from the models half a cycle later
+  always @(negedge clk) begin
+    for (int m = 0; m < MACROS; m++) begin
+      port_enable[m] = 1'b0;
+      port_unknown[m] = 1'b0;
+      port_write[m] = 1'b0;
+      port_addr[m] = '0;
+    end
+    while (fakeram_256x128_ports::accesses.size() != 0) begin
+      fakeram_256x128_ports::access_t access;
+      int                             m;
+      access = fakeram_256x128_ports::accesses.pop_front();
+      m = macro_of_large[access.unit];
+      if (m < 0) begin
+        continue;
+      end
+      port_enable[m] = access.enable === 1'b1;
+      port_unknown[m] = $isunknown({access.enable, access.write, access.addr});
+      port_write[m] = access.write === 1'b1;
+      port_addr[m] = access.addr;
+    end
+    while (fakeram7_64x256_ports::accesses.size() != 0) begin
+      fakeram7_64x256_ports::access_t access;
+      int                             m;
+      access = fakeram7_64x256_ports::accesses.pop_front();
+      m = macro_of_small[access.unit];
+      if (m < 0) begin
+        continue;
+      end
+      port_enable[m] = access.enable === 1'b1;
+      port_unknown[m] = $isunknown({access.enable, access.write, access.addr});
+      port_write[m] = access.write === 1'b1;
+      port_addr[m] = {2'b00, access.addr};
+    end
+    if (macro_check_on) begin
+      macro_edge();
+    end
+  end
+
+  initial begin
+    macro_check_on = 1'b0;
+    macro_quiet = 1'b0;
+    macro_held_last = 1'b0;
+    macro_sure_last = 1'b0;
+    sweep_next = 0;
+    sweep_edge = 0;
+    last_evicted_line = -1;
+    hiz_extra_reads = 0;
+    reset_sweep_writes = 0;
+    r_beat_count = 0;
+    macro_restart();
+    @(negedge clk);
+    macro_find();
+  end
+
+  function automatic bit ring_write_pending();
+    foreach (ring_requests[i]) begin
+      if (ring_requests[i].write) begin
+        return 1'b1;
+      end
+    end
+    foreach (flights[i]) begin
+      if (flights[i].from_test && flights[i].write) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // At an idle point every access asked for since the last one has been made, and nothing more.
+  function automatic void macro_checkpoint(logic [31:0] rejected, logic [31:0] trivial);
+    int evictions;
+    int words;
+    int most;
+    int least;
+    hiz_resolve(cycle);
+    if (fill_active) begin
+      macro_violation($sformatf("the fill of line %0d left words unwritten", fill_line));
+    end
+    evictions = 0;
+    for (int m = 0; m < 4; m++) begin
+      evictions += wb_tiles[m];
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (pipe_writes[b] != bank_writers[b]) begin
+        macro_violation($sformatf("bank%0d took %0d S7 writes for %0d quads that write a pixel", b, pipe_writes[b],
+                                  bank_writers[b]));
+      end
+    end
+    // Every covered quad reads its bank once, unless the HiZ test rejects it or lets it skip the cache.
+    most = covered_quads - int'(rejected - rejected_seen);
+    least = write_off_quads == 0 ? most : most - int'(trivial - trivial_seen);
+    if (write_off_quads == covered_quads) begin
+      most = least;
+    end
+    if (pipe_reads < least || pipe_reads > most) begin
+      macro_violation($sformatf("%0d bank reads by quads, expected %0d to %0d for %0d covered quads (%0d with depth write off), %0d rejected and %0d trivially accepted",
+                                pipe_reads, least, most, covered_quads, write_off_quads, rejected - rejected_seen,
+                                trivial - trivial_seen));
+    end
+    rejected_seen = rejected;
+    trivial_seen = trivial;
+    if (evictions_read != evictions) begin
+      macro_violation($sformatf("%0d eviction reads of the banks for %0d dirty write-backs", evictions_read,
+                                evictions));
+    end
+    if (fills_written != fills_asked) begin
+      macro_violation($sformatf("%0d fills wrote the banks for %0d tiles read from L2", fills_written, fills_asked));
+    end
+    if (r_beats.size() != 0 || fill_stage_reads != fill_stage_writes) begin
+      macro_violation($sformatf("stage_fill took %0d beats and gave %0d to the banks, %0d R beats not staged",
+                                fill_stage_writes, fill_stage_reads, r_beats.size()));
+    end
+    if (evict_stage_writes != 4 * evictions + 8 * wb_raw || evict_stage_reads != 4 * evictions + 4 * wb_raw) begin
+      macro_violation($sformatf("stage_evict took %0d writes and %0d reads for %0d write-backs, %0d of them raw",
+                                evict_stage_writes, evict_stage_reads, evictions, wb_raw));
+    end
+    for (int a = 0; a < 64; a++) begin
+      if (fill_staged[a] || evict_staged[a]) begin
+        macro_violation($sformatf("staging beat at %0d written and never read (fill %0d, evict %0d)", a,
+                                  fill_staged[a], evict_staged[a]));
+        break;
+      end
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (hiz_wb[m] != wb_tiles[m]) begin
+        macro_violation($sformatf("hiz%0d took %0d bound write-backs for %0d dirty write-backs of its tiles", m,
+                                  hiz_wb[m], wb_tiles[m]));
+      end
+    end
+    if (scans_done != flushes_taken || scan_count != 0) begin
+      macro_violation($sformatf("%0d flushes read %0d HiZ words", flushes_taken, scan_reads));
+    end
+    words = clear_words.size();
+    if (flush_writes != words) begin
+      macro_violation($sformatf("the flush wrote %0d HiZ words for %0d words with cleared entries", flush_writes,
+                                words));
+    end
+    if (sweeps_done != sweeps_due || sweep_next != 0) begin
+      macro_violation($sformatf("%0d HiZ sweeps for %0d core resets and clears", sweeps_done, sweeps_due));
+    end
+    for (int m = 0; m < 4; m++) begin
+      if (hiz_other_reads[m] < hiz_quads[m] + hiz_fills[m]) begin
+        macro_violation($sformatf("hiz%0d read %0d times for %0d quads and %0d fills", m, hiz_other_reads[m],
+                                  hiz_quads[m], hiz_fills[m]));
+      end
+      hiz_extra_reads += hiz_other_reads[m] - hiz_quads[m] - hiz_fills[m];
+    end
+    macro_interval_clear();
+    macro_quiet = 1'b1;
+  endfunction
+
 
   // RING MASTER
   typedef struct {
@@ -995,12 +1816,16 @@ module zrop_tb;
     pushes_since_idle++;
     pushes_since_core_reset++;
     last_push_edge = edge_taken;
+    macro_quiet = 1'b0;
     case (addr)
       REG_CONTROL:     cfg_pushed(0, data);
       REG_CLEAR_DEPTH: cfg_pushed(1, data);
       REG_BASE_LO:     cfg_pushed(2, data);
       REG_BASE_HI:     cfg_pushed(3, data);
-      REG_COMMAND: command_pushes++;
+      REG_COMMAND: begin
+        command_pushes++;
+        macro_command_taken(data[1:0]);
+      end
       REG_ERROR_CLEAR: begin
         if (data[3]) begin
           sticky_read_error = 1'b0;
@@ -1325,6 +2150,9 @@ module zrop_tb;
       request.data = data;
       request.id = ring_next_id;
       ring_next_id++;
+      if (write && hop == HOP_DUT) begin
+        macro_quiet = 1'b0;
+      end
       ring_requests.push_back(request);
       return request.id;
     endfunction
@@ -1394,6 +2222,8 @@ module zrop_tb;
     task automatic sync_idle();
       logic [31:0] status;
       int          waited;
+      longint      drained_from;
+      drained_from = cycle;
       ring_write(REG_ERROR_CLEAR, 32'h0);
       for (int attempt = 0; attempt < 3000; attempt++) begin
         ring_read(REG_STATUS, status);
@@ -1412,6 +2242,20 @@ module zrop_tb;
       if (outstanding_quads() != 0) begin
         fail($sformatf("%0d predicted quads never dispatched, first x %0d y %0d coverage %b", outstanding_quads(),
                        expected[0].x, expected[0].y, expected[0].coverage));
+      end
+
+      // The write above drained the unit, so with no quad or write after it the unit stays idle.
+      if (last_accept_cycle <= drained_from && !ring_write_pending() && rst_n === 1'b1 && since_end(core_track) > 0
+          && !core_resync_due) begin
+        logic [31:0] rejected;
+        logic [31:0] trivial;
+        rejected = rejected_seen;
+        trivial = trivial_seen;
+        if (covered_quads != 0) begin
+          ring_read(REG_QUADS_REJECTED, rejected);
+          ring_read(REG_QUADS_TRIVIAL, trivial);
+        end
+        macro_checkpoint(rejected, trivial);
       end
     endtask
 
@@ -1537,6 +2381,7 @@ module zrop_tb;
       if (value > bound_trivial) begin
         fail($sformatf("QUADS_TRIVIAL %0d above %0d", value, bound_trivial));
       end
+
       ring_read(REG_STATUS, status);
       if (status != {27'd0, sticky_write_error, sticky_read_error, 3'b001}) begin
         fail($sformatf("STATUS %h when idle, expected %h", status,
@@ -1878,9 +2723,14 @@ module zrop_tb;
       note($sformatf("Z order: %0d quads in %0d cycles, latency up to %0d", timed_accepts,
                      timed_last - timed_first + 1, timed_latency_max));
 
-      // Trivially accepted quads with depth write off skip the cache but keep the latency bound.
+      // Trivially accepted quads with depth write off skip the cache but keep the latency bound. A line filled
+      // after the core reset holds the no-verdict bounds, so the tiles are written back and dropped first and
+      // the verdicts come from the stored bounds, which the stream lies a bound code below.
       start_section("hit_trivial");
+      command(CMD_FLUSH);
+      command(CMD_INVALIDATE);
       set_control(FUNC_LESS, 1'b0, 1'b1);
+      depth = 32'h3C00_0000;
       timed_start();
       send_hit_stream(tiles, 1'b0, 1'b1, depth);
       quiet();
@@ -2061,6 +2911,7 @@ module zrop_tb;
       l2_defaults();
 
       victim_order();
+      victim_s3_hit();
       refill_during_write_back();
     endtask
 
@@ -2159,6 +3010,93 @@ module zrop_tb;
         end
         next_tag++;
       end
+      set_control(FUNC_LESS, 1'b1, 1'b1);
+    endtask
+
+    // A miss picks its victim in the cycle in which a quad in S3 hits the pseudo-LRU way of the same set. That
+    // quad is counted against the way as it leaves S3, so the miss must take another way and the hit's tile must
+    // stay cached. With one quad between them the hit is in S3 in the victim choice cycle itself. With none it
+    // is counted a cycle earlier, and with two it is held in S3 while the miss commits, so the way is then a
+    // fair victim and is not tried here.
+    task automatic victim_s3_hit();
+      int          filler;
+      logic [31:0] depth;
+
+      start_section("victim_s3_hit");
+      set_control(FUNC_LESS, 1'b1, 1'b0);
+      depth = 32'h3D00_0000;
+      for (int spacing = 0; spacing < 2; spacing++) begin
+        int set;
+        int hit_way;
+        int victim;
+        int missing;
+        int resident [4];
+        int written_before [4];
+        int hit_reads;
+
+        // Four dirty tiles in the ways of one set, the oldest in way 0, and a resident tile for the gap
+        set = 9 + spacing;
+        command(CMD_INVALIDATE);
+        filler = tile_in_set(set - 8, 60 + spacing);
+        send_flat(filler, 0, depth, 4'b0001);
+        for (int way = 0; way < 4; way++) begin
+          resident[way] = tile_in_set(set, 60 + 4 * spacing + way);
+          plru_point_away(set, way);
+          send_flat(resident[way], 0, depth, 4'b0001);
+        end
+        quiet();
+        hit_way = plru_victim(set);
+        for (int way = 0; way < 4; way++) begin
+          written_before[way] = l2.writes_of_tile[resident[way]];
+        end
+        hit_reads = l2.reads_of_tile[resident[hit_way]];
+
+        // The miss, the gap and the hit on the pseudo-LRU way, on consecutive cycles
+        missing = tile_in_set(set, 90 + spacing);
+        depth = depth - 32'd64;
+        send_flat(missing, 0, depth, 4'b0001);
+        for (int k = 0; k < spacing; k++) begin
+          send_flat(filler, k + 1, depth, 4'b0001);
+        end
+        send_flat(resident[hit_way], 5, depth, 4'b0010);
+        quiet();
+
+        // Exactly one of the other three ways is written back, and the banks were read out for it.
+        victim = -1;
+        for (int way = 0; way < 4; way++) begin
+          int written;
+          written = l2.writes_of_tile[resident[way]] - written_before[way];
+          if (written == 1 && victim < 0 && way != hit_way) begin
+            victim = way;
+          end else if (written != 0) begin
+            fail($sformatf("gap %0d: tile %0d in way %0d written back %0d times while the quad in S3 hits way %0d",
+                           spacing, resident[way], way, written, hit_way));
+          end
+        end
+        if (victim < 0) begin
+          fail($sformatf("gap %0d: the miss in set %0d wrote back none of the other ways", spacing, set));
+        end else if (last_evicted_line != set * 4 + victim) begin
+          fail($sformatf("gap %0d: the banks were last read out for line %0d, not for line %0d of way %0d", spacing,
+                         last_evicted_line, set * 4 + victim, victim));
+        end
+        plru_point_away(set, hit_way);
+        if (spacing == 1 && victim >= 0 && victim != plru_victim(set)) begin
+          fail($sformatf("gap 1: the miss took way %0d, the pseudo-LRU way once the hit is counted is %0d", victim,
+                         plru_victim(set)));
+        end
+        if (victim >= 0) begin
+          plru_point_away(set, victim);
+        end
+
+        // The hit's tile is still cached, so another quad on it reads nothing from L2.
+        send_flat(resident[hit_way], 6, depth, 4'b0100);
+        quiet();
+        if (l2.reads_of_tile[resident[hit_way]] != hit_reads) begin
+          fail($sformatf("gap %0d: tile %0d of the hit read again from L2, its line was taken by the miss", spacing,
+                         resident[hit_way]));
+        end
+      end
+      command(CMD_FLUSH);
       set_control(FUNC_LESS, 1'b1, 1'b1);
     endtask
 
@@ -3123,6 +4061,20 @@ module zrop_tb;
       random_traffic(tiles, scaled(200), 50);
       quiet();
       check_counters();
+
+      // Every line takes a cleared tile and one word of it is written. A second quad on that word must meet the
+      // written depth, which fails it, and not the clear depth, which would pass it. So each line's flags
+      // and bounds change with its own S7 writes and no other line's.
+      start_section("every_line_flags");
+      command(CMD_INVALIDATE);
+      set_tiles(tiles, 0, 15, 200, 4);
+      foreach (tiles[i]) begin
+        send_flat(tiles[i], i % 16, 32'h3E00_0000, 4'b0001);
+      end
+      foreach (tiles[i]) begin
+        send_flat(tiles[i], i % 16, 32'h3E80_0000, 4'b0001);
+      end
+      quiet();
     endtask
 
     // BACK-PRESSURE AND AXI ERRORS
@@ -3954,6 +4906,8 @@ module zrop_tb;
       errors += l2.errors;
       note($sformatf("%0d quads in, %0d dispatched, %0d fills, %0d write-backs, %0d cycles", model_quads_in,
                      model_quads_out, l2.fills, l2.writebacks, cycle));
+      note($sformatf("HiZ reads beyond one per quad and one per fill %0d, sweep writes of word 0 repeated in reset %0d",
+                     hiz_extra_reads, reset_sweep_writes));
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin

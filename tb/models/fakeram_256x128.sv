@@ -1,3 +1,19 @@
+// Ports of every fakeram_256x128 instance, for a bench that checks when the macros are enabled
+package fakeram_256x128_ports;
+
+  typedef struct {
+    int         unit;                 // the instance's place in names
+    logic       enable;
+    logic       write;
+    logic [7:0] addr;
+  } access_t;
+
+  bit      watched;                   // set by the bench that takes the accesses
+  string   names [$];
+  access_t accesses [$];              // every edge with the enable not low
+
+endpackage
+
 // Simulation model of the 256 x 128 single-port SRAM macro, with ordinary (not OR-ing) writes.
 module fakeram_256x128 (
   output logic [127:0] rd_out,
@@ -9,6 +25,7 @@ module fakeram_256x128 (
 );
 
   logic [127:0] mem [0:255];
+  int           unit;
 
   // The output keeps its value on a write and while the macro is idle.
   always_ff @(posedge clk) begin
@@ -18,6 +35,18 @@ module fakeram_256x128 (
       end else begin
         rd_out <= mem[addr_in];
       end
+    end
+  end
+
+  // PORT RECORD
+  initial begin
+    unit = fakeram_256x128_ports::names.size();
+    fakeram_256x128_ports::names.push_back($sformatf("%m"));
+  end
+
+  always @(posedge clk) begin
+    if (fakeram_256x128_ports::watched && ce_in !== 1'b0) begin
+      fakeram_256x128_ports::accesses.push_back('{unit, ce_in, we_in, addr_in});
     end
   end
 
