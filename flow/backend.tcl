@@ -1,13 +1,15 @@
 # CLOCK TREE
 set clock_root_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
 set clock_trunk_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
-set clock_tap_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx12*]
+set clock_tap_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx16f*]
 set clock_macro_cell [lsearch -inline $TECH_CLOCK_BUFFERS BUFx12*]
 set clock_tree_cells [lsearch -all -inline -not $TECH_CLOCK_BUFFERS BUFx16f*]
 set clock_trunk_layer M6            ;# wire estimate of the trunk
 set clock_trunk_layers M6-M7        ;# every clock net that reaches no register
 set clock_trunk_spacing 120.0       ;# um between repeaters from the port to the centre
-set clock_leaf_fanout 24
+# With the kit's via resistance in the extraction, 24 registers a leaf gave six levels under the tap
+# and 354 ps of insertion delay, over the limit of 350. 32 a leaf and the strongest tap gave 336 ps.
+set clock_leaf_fanout 32
 set clock_max_skew 40
 set enable_buffer_cell BUFx4_ASAP7_75t_L
 set enable_wire_limit 30.0          ;# um from an enable's driver to its clock gate
