@@ -184,15 +184,22 @@ foreach iterm $macro_clocks {
 
 # CLOCK GATE ENABLES
 # The tree builder moves clock gates towards its root, up to 120 um from the cells that drive their
-# enables. A small gate at the far end of such a wire gives a slow edge, on which the wire estimates
-# before routing err by up to a third. A buffer beside each such driver carries the enable instead.
+# enables and test enables. A small gate at the far end of such a wire gives a slow edge, on which the
+# wire estimates before routing err by up to a third, and a test enable tree built before the move
+# broke the slew limit at four gates (396 ps). A buffer beside each such driver carries the enable.
 set enable_buffers 0
+set gate_pins {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $inst ENA $inst SE
+  }
+}
+foreach {inst pin} $gate_pins {
+  set enable [$inst findITerm $pin]
+  set net [$enable getNet]
+  if {$net eq "NULL"} {
     continue
   }
-  set enable [$inst findITerm ENA]
-  set net [$enable getNet]
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
