@@ -1,16 +1,16 @@
 name,figure,value
 zrop,bench_hit_latency_cycles,8
 zrop,bench_hit_throughput_pct,100
-zrop,cell_area_um2,10857.2
+zrop,cell_area_um2,10938.1
 zrop,core_area_um2,46570.4
 zrop,die_area_um2,48505.2
 zrop,excepted_endpoints,7730
 zrop,exceptions,9
-zrop,hold_slack_ns,0.004317
+zrop,hold_slack_ns,0.004392
 zrop,max_delays_ns,31.4
 zrop,period_ns,1
-zrop,power_mw,120.285
-zrop,setup_slack_ns,0.087327
-zrop,synth_cells,58095
+zrop,power_mw,119.918
+zrop,setup_slack_ns,0.104734
+zrop,synth_cells,57928
 zrop,timed_endpoints,74661
-zrop,wire_length_um,780474
+zrop,wire_length_um,798643
