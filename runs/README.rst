@@ -72,3 +72,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      -
      -
+   * - R08 closure run of the new flow
+     - GDS, sign-off, own and view checks
+     - +104.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,938 / 14,348
