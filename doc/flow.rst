@@ -249,5 +249,5 @@ Layer RC check, within them                    113.4
 Extraction, within the layer RC check           78.8
 Hand-off views                                  24.4
 View load check and port budgets               217.2
-Whole sign-off and every check after layout   1701.4
+``make signoff`` after the layout             1701.4
 ==========================================  ========
