@@ -3,8 +3,64 @@ ZROP integration notes
 ======================
 
 ZROP sits in each shader cluster between the rasterizer (west), shader dispatch (east) and the GPU L2 (north),
-with the register ring and scan on its south edge. These notes give what the GPU around it must provide. The
-ports and registers themselves are specified in the ZROP interface.
+with the register ring and scan on its south edge. The GPU has eight of them. These notes give what the GPU
+around the unit must provide, and what the hand-off views hold. The ports and registers themselves are
+specified in the ZROP interface. The figures below come from run R08, a clean build of commit 3c4a7b3.
+
+
+Eight units
+===========
+
+The eight units share the screen by tile. Each holds a region of 4,096 tiles of 8 x 8 pixels in its own
+coordinates, and the GPU maps every screen tile to one unit and one tile of that unit's region. The unit asks
+this of the mapping:
+
+- A quad goes whole to one unit, with its pixels numbered as in the ZROP interface, section Quads, tiles and
+  depths.
+- An 8 x 8 screen tile should go whole to one tile of the region (``rast_x[1:0]`` and ``rast_y[1:0]`` kept),
+  because the HiZ bounds and the cache lines are kept per tile. A split tile still gives correct depths, but
+  its bounds cover pixels from several screen places and reject less.
+
+Every pixel then has one owner, so the units need no order among themselves, and the order rules of the ZROP
+interface hold inside each unit. Each unit is configured on its own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Register
+     - What each unit needs
+   * - ``BASE_LO``, ``BASE_HI``
+     - Its own surface of 1 MiB (4,096 tiles of 256 bytes) on a 256-byte boundary. The eight surfaces must not
+       overlap, because no unit sees the cache of another. Both read 0 after a core reset, so they are written
+       before the first quad
+   * - ``CONTROL``, ``CLEAR_DEPTH``
+     - The same values in all eight during a pass, written to each unit
+   * - ``COMMAND``
+     - A clear, flush or invalidate goes to each unit, and has finished for the GPU once all eight read idle
+
+
+Register ring
+=============
+
+The ring runs from the front end through the eight units and back. Each unit is one node, addressed by its
+place: a packet with hop n is taken by the node n places after the front end, so the units answer hops 0 to 7.
+The ring moves one packet per ``clk_ring`` cycle, and every node adds one cycle.
+
+============  ==================================================================  ===========================
+Hop returned  Meaning                                                             Front end
+============  ==================================================================  ===========================
+15            consumed, and a read carries the register's value                   takes the answer
+14            refused: a write while the node's FIFO is full or its core is in    sends it again
+              reset, a read while one of that node's writes is pending
+other         addressed a node that does not exist                                reports an error
+============  ==================================================================  ===========================
+
+Hops 14 and 15 pass every node unchanged, and a sender never uses them. Before it writes configuration to a
+unit, the front end reads ``STATUS`` from that unit until bit 0 (idle) is 1. A read of ``STATUS`` is refused
+until the node's own writes have completed, so the first idle answered after a command means that the command
+has finished. Before a change of ``BASE_LO`` or ``BASE_HI`` the front end flushes or invalidates the old
+surface, and afterwards it clears the unit or resets its core.
 
 
 AXI4 fields that are not ports
@@ -13,113 +69,34 @@ AXI4 fields that are not ports
 The unit drives only the AXI4 signals that change. The L2 side ties the others as below, for both the read and
 the write channels.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 20 50
-
-   * - Field
-     - Value
-     - Meaning
-   * - ``ARID``, ``AWID``
-     - 0
-     - one ID. ``RID`` and ``BID`` are left open, since every response carries ID 0
-   * - ``ARSIZE``, ``AWSIZE``
-     - 3'b101
-     - 32 bytes a beat
-   * - ``ARBURST``, ``AWBURST``
-     - 2'b01
-     - INCR
-   * - ``ARLEN``, ``AWLEN``
-     - 8'd3
-     - 4 beats
-   * - ``WSTRB``
-     - 32'hFFFF_FFFF
-     - every byte written
-   * - ``ARCACHE``, ``AWCACHE``
-     - 4'b1111
-     - write-back, read and write allocate, so the surface stays in L2
-   * - ``ARPROT``, ``AWPROT``
-     - 3'b010
-     - unprivileged, non-secure, data
-   * - ``ARQOS``, ``AWQOS``
-     - 4'b0000
-     - no priority
-   * - ``ARLOCK``, ``AWLOCK``
-     - 0
-     - normal access
-   * - ``ARREGION``, ``AWREGION``
-     - 4'b0000
-     - one region
-   * - ``ARADDR[6:0]``, ``AWADDR[6:0]``
-     - 0
-     - every burst starts on 128 bytes
+==========================  ===============  ======================================================================
+Field                       Value            Meaning
+==========================  ===============  ======================================================================
+``ARID``, ``AWID``          0                one ID. ``RID`` and ``BID`` are left open, since every response has ID 0
+``ARSIZE``, ``AWSIZE``      3'b101           32 bytes a beat
+``ARBURST``, ``AWBURST``    2'b01            INCR
+``ARLEN``, ``AWLEN``        8'd3             4 beats
+``WSTRB``                   32'hFFFF_FFFF    every byte written
+``ARCACHE``, ``AWCACHE``    4'b1111          write-back, read and write allocate, so the surface stays in L2
+``ARPROT``, ``AWPROT``      3'b010           unprivileged, non-secure, data
+``ARQOS``, ``AWQOS``        4'b0000          no priority
+``ARLOCK``, ``AWLOCK``      0                normal access
+``ARREGION``, ``AWREGION``  4'b0000          one region
+``ARADDR[6:0]``, ...        0                every burst starts on 128 bytes (also ``AWADDR[6:0]``)
+==========================  ===============  ======================================================================
 
 The L2 side must accept W beats before their AW, as AXI4 allows. It needs no ordering between the read and
 write channels, because the unit never reads a tile that it is still writing (ZROP interface, section Fill and
 eviction).
 
 AXI reset
-=========
+---------
 
 AXI has one reset for both ends of a link, and for this port it is ``rst_n``. When ``rst_n`` is asserted the
 L2 side must drop every outstanding transaction of this port, return no further R beat or B response for it,
 and present nothing to the unit until the core reset has ended. The unit forgets its outstanding bursts at the
 same reset. Without this rule an old R beat would be taken as the next fill, or an old B response would retire
 a new write-back.
-
-
-Register ring
-=============
-
-The front end sends and receives the ring packets. Each ZROP node is addressed by its place on the ring: a
-packet with hop n is taken by the node n places after the front end, so with eight units the hops are 0 to 7.
-Hops 14 and 15 pass every node unchanged, and a sender never uses them.
-
-- A packet that returns with hop 15 was consumed, and a read carries the register's value.
-- A packet that returns with hop 14 was refused, and the front end sends it again. A write is refused while the
-  node's FIFO is full or its core is in reset. A read is refused while one of that node's writes is still
-  pending.
-- A packet that returns with any other hop addressed a node that does not exist.
-
-The ring moves one packet per ``clk_ring`` cycle, and every node adds one cycle.
-
-Before it writes configuration to a unit, the front end reads ``STATUS`` from that unit until bit 0 (idle) is
-1. A read of ``STATUS`` is refused until the node's own writes have completed, so the first idle answered after
-a command means that the command has finished. Before a change of ``BASE_LO`` or ``BASE_HI`` the front end
-flushes or invalidates the old surface, and afterwards it clears the unit or resets its core.
-
-
-Clocks and port budgets
-=======================
-
-``clk`` (1.0 GHz) enters at the southwest corner, where the GPU clock spine ends. Its insertion delay inside the
-block is at most 350 ps, so that the spine can balance it with the color back end. ``clk_ring`` (100 MHz) is
-asynchronous to it and enters on the south edge. In scan shift both clocks run at 100 MHz.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Clock
-     - External delay, each way
-   * - ``rast_*``
-     - ``clk``
-     - 400 ps
-   * - ``disp_*``
-     - ``clk``
-     - 450 ps
-   * - ``axi_*``
-     - ``clk``
-     - 550 ps
-   * - ``ring_*``
-     - ``clk_ring``
-     - 4 ns (40% of the period)
-   * - every port in scan shift
-     - its chain's clock
-     - 4 ns (40% of the period)
-
-Budgets count from the mean clock arrival at the block's registers, and the port registers lie within 50 ps of
-it. In the constraints every input is driven by ``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
 
 
 Reset sequencing
@@ -144,16 +121,143 @@ Either reset can also be asserted alone, for the same minimum length:
 Scan ports
 ==========
 
-In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift both
-are 1. There are 16 chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain
-15 by ``clk_ring``, so the tester runs both clocks at 100 MHz. While ``test_mode`` is 1 the reset
-synchronizers are bypassed and ``rst_n`` and ``rst_ring_n`` act at the next rising edge. The chain lengths are
-fixed in layout, when the chains are stitched.
+In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift both are 1. There are 16 chains,
+``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``clk_ring``, so the
+tester runs both clocks at 100 MHz. While ``test_mode`` is 1 the reset synchronizers are bypassed and ``rst_n``
+and ``rst_ring_n`` act at the next rising edge. The chain lengths are fixed in layout, when the chains are
+stitched, and a build lists them in ``build/flow/scan_chains.json``.
 
 
-Supply
+Clocks
 ======
 
-VDD and VSS reach the block as straps on M9, and M8 and M9 carry no signals. The block holds its static IR drop
-to 18.9 mV (3% of 0.63 V) from its M9 pins, and the GPU's grid above must keep its own drop within the rest of
-the chip's budget, since the two add.
+``clk`` (1.0 GHz) enters at the southwest corner, on M5 at the south edge 3.2 um from the corner, where the
+GPU clock spine ends. ``clk_ring`` (100 MHz) is asynchronous to it and enters on the south edge 57 um from the
+corner. In scan shift both clocks run at 100 MHz. The tree inside the block gives, at SS on extracted wires:
+
+=================================  ==========
+Figure                             Value
+=================================  ==========
+Insertion delay, latest sink       335.1 ps
+Mean arrival                       317.4 ps
+Earliest arrival                   304.0 ps
+Skew                               31.1 ps
+Port registers from the mean       10.5 ps at most
+=================================  ==========
+
+For balancing with the color back end, the spine sees ZROP as one sink with this insertion delay. The port
+budgets below count from the mean arrival, so any skew between the spine's arrival at the neighbours'
+registers and ZROP's mean arrival comes out of the external delay.
+
+
+Port budgets
+============
+
+Each budget is the external delay, the share of the cycle taken outside the block, on the late side. The early
+side is 0 on every port, so hold is checked against a neighbour that changes at the clock edge. Both count
+from the mean clock arrival at the block's registers. In the constraints every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output is loaded with 4 fF.
+
+==============================  ============  ===============  ============
+Ports                           Clock         func             shift
+==============================  ============  ===============  ============
+``rast_*``                      ``clk``       400 ps           4 ns
+``disp_*``                      ``clk``       450 ps           4 ns
+``axi_*``                       ``clk``       550 ps           4 ns
+``ring_*``                      ``clk_ring``  4 ns             4 ns
+``scan_*[0]`` to ``[14]``       ``clk``       400 ps           4 ns
+``scan_*[15]``                  ``clk_ring``  4 ns             4 ns
+``rst_n``                       ``clk``       400 ps           4 ns
+``rst_ring_n``                  ``clk_ring``  4 ns             4 ns
+==============================  ============  ===============  ============
+
+Every budget not set in ps is 40% of its clock's period. ``scan_en`` and ``test_mode`` are constant in each
+mode. Each reset is asserted asynchronously and must also reach the synchronizers of the other clock within
+one ``clk`` period beyond its budget.
+
+``make views-budgets`` sets each corner's timing model, at the constraints' port driver and load, against the
+functional budgets, and fails on a negative margin. The thinnest margins were:
+
+The timing models use at most these shares of each budget, worst over SS, TT and FF (margin left, in ps, as
+``make views-budgets`` gives it): rasterizer inputs 245.3 late and 1.3 early, outputs 379.5 and 75.2;
+dispatch inputs 190.5 and 17.5, outputs 273.1 and 70.5; AXI inputs 155.2 and 2.7, outputs 220.1 and 62.7;
+ring inputs 4,596.0 and 26.3, outputs 5,550.8 and 71.7. The early margins of the rasterizer and AXI inputs
+are thin, so a neighbour should not launch those ports ahead of the mean arrival.
+
+
+Supply and power
+================
+
+VDD and VSS reach the block as vertical straps on M9, 1.6 um wide at 10 um pitch over the height of the core.
+These are the block's supply pins, and the chip's grid must land on every one of them.
+
+On the workload at SS the block draws 119.9 mW, most of it in the ten macros. The static IR drop is 0.88%
+(5.5 mV) of 0.63 V from the block's M9 pins, against its 3% share. Drops of the levels add, so the chip's
+grid must hold its own drop to the rest of the supply budget.
+
+
+Outline and keep-outs
+=====================
+
+The LEF abstract is a ``BLOCK`` of 277.236 x 174.960 um with its origin at the southwest corner. The core lies
+2.16 um inside the outline on every side, and the ten macros inside have 2 um halos, so the block needs no
+placement halo of its own at the chip level. Its pins sit on the outline:
+
+======  =====  ====  ===========================  ========================================
+Edge    Layer  Pins  Span from the west or south  Interface
+======  =====  ====  ===========================  ========================================
+North   M5     594   131.0 to 272.9 um            AXI4, over the staging buffers
+West    M4     166   53.6 to 121.4 um             rasterizer
+East    M4     38    54.3 to 120.7 um             shader dispatch
+South   M5     130   3.2 to 266.5 um              ``clk``, ``rst_n``, ring, scan, ``test_mode``
+======  =====  ====  ===========================  ========================================
+
+Pins stand at least 0.192 um (four tracks) apart. Signals inside route on M1 to M7, and M8 and M9 carry only
+the block's grid. The abstract keeps obstructions over the block's shapes on every layer from M1 to M9, but
+the chip routes no signal across the block, on any layer, because the block's parasitics would not see it.
+
+
+Hand-off views
+==============
+
+``make views`` writes every view to ``build/flow/views/`` from the final routed database, one view a session.
+
+================  ====================================  ==================
+View              File in ``build/flow/views/``           Corner or mode
+================  ====================================  ==================
+GDS               ``zrop.gds``                          
+LEF abstract      ``zrop.lef``                          
+Netlist           ``zrop.v``                            
+Liberty           ``zrop_ss.lib``, ``_tt``, ``_ff``     SS, TT, FF
+SPEF              ``zrop_ss.spef``, ``_tt``, ``_ff``    one extraction
+SDC               ``zrop_func.sdc``, ``_shift``         func, shift
+================  ====================================  ==================
+
+The kit has one set of extraction rules, so the three SPEF files are copies of one extraction, with the kit's
+per-cut via resistance. The timing models cover the functional mode only, and shift mode is timed with the
+netlist, SPEF and ``zrop_shift.sdc``. In the SDC views the mean arrival is named as a ``-reference_pin`` on one
+register of each clock (``u_tags/g_line[61].tag[1]`` for ``clk``, ``u_ring/storage[7][31]`` for ``clk_ring``).
+
+``make views-check`` loads each view once, as integration reads it: the LEF in OpenROAD after the kit's LEFs,
+each Liberty and SPEF in OpenSTA with the kit's libraries, each SDC on the netlist with the SS parasitics, and
+the GDS in KLayout. It also requires the same ports in the abstract, the models and the netlist, and fails on
+any warning it does not know. VIEWS_CHECK_TEXT
+
+In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock
+edge through a gate, so the scan paths that start behind one are left untimed. Sign-off times them.
+Integration that times shift mode in OpenSTA alone will not see those paths.
+
+
+Estimates
+=========
+
+These figures rest on models that are not sign-off quality:
+
+- The macros' Liberty is typical-only (218 ps clock-to-output, 50 ps setup and hold), used at every corner
+  with a 10% derate. The SS and FF timing models and every port margin near a macro are estimates.
+- Macro power is what the macros' Liberty and the 8 mW and 6 mW per macro of the specification give, so the
+  power and the IR drop are estimates. The activity comes from a simulation without cell delays, which leaves
+  glitch power out.
+- The kit ships the macros without a layout, so the GDS holds them as abstracts. Chip DRC and LVS must treat
+  them as black boxes.
+- The parasitics are one nominal extraction for every corner, as the kit has no RC corners.

@@ -80,3 +80,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,938 / 14,348
+   * - R09 release run and hand-off views
+     - GDS, sign-off under the release bars, own and view checks
+     - +104.7
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 10,938 / 14,348
