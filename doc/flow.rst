@@ -204,7 +204,7 @@ Target             Script                                          Holds
 =================  ==============================================  ================================================
 
 Each own check must be seen to fail. The ``[[fault]]`` entries of ``signoff/zrop.toml`` plant a fault, by a
-script or a patch in ``tests/faults/``, in a copy of the project and its build, and run the check there. It
+script or a patch in ``tests/cases/faults/``, in a copy of the project and its build, and run the check there. It
 must pass on a clean copy and fail on the faulty one with the entry's message. The twelve entries cover the
 floorplan and scan check, the scan shift and reset simulations, the stage margins, the SLVT share, the clock
 figures and the stage checks of macros, supplies and constraints. A copy keeps only the small built files, so

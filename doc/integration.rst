@@ -241,7 +241,8 @@ register of each clock (``u_tags/g_line[61].tag[1]`` for ``clk``, ``u_ring/stora
 ``make views-check`` loads each view once, as integration reads it: the LEF in OpenROAD after the kit's LEFs,
 each Liberty and SPEF in OpenSTA with the kit's libraries, each SDC on the netlist with the SS parasitics, and
 the GDS in KLayout. It also requires the same ports in the abstract, the models and the netlist, and fails on
-any warning it does not know. VIEWS_CHECK_TEXT
+any warning it does not know. On run R09 it passed with 11 views and no fault. It was seen to fail on an SDC
+line naming a port that does not exist and on a SPEF with a renamed net.
 
 In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock
 edge through a gate, so the scan paths that start behind one are left untimed. Sign-off times them.

@@ -70,7 +70,7 @@ Faults
      - ``scan_port_misnamed.patch``: ring chain input delay on ``scan_in[16]``
      - ``Error: zrop_func.sdc, 15 constraint matches nothing: get_ports {scan_in[16]}``
 
-The scripts and patches are in ``tests/faults/``. The flow stage faults run one stage again from the
+The scripts and patches are in ``tests/cases/faults/``. The flow stage faults run one stage again from the
 databases before it. For the two constraint faults, synthesis and global placement are held as built,
 because the constraints are also inputs of both.
 

@@ -71,21 +71,21 @@ reason = "the status snapshot is held in clk and taken into the ring shadow only
 # Floorplan and scan check
 [[fault]]
 name = "pin_on_wrong_edge"
-build = "python3 tests/faults/pin_on_wrong_edge.py"
+build = "python3 tests/cases/faults/pin_on_wrong_edge.py"
 command = "make flow-check"
 says = "FAIL pins: rast_valid is on the east edge, not the west"
 needs = ["build/flow/zrop.def", "build/flow/6_scan_swap.def", "build/flow/scan_chains.json"]
 
 [[fault]]
 name = "chain_order_swapped"
-build = "python3 tests/faults/chain_order_swapped.py"
+build = "python3 tests/cases/faults/chain_order_swapped.py"
 command = "make flow-check"
 says = "FAIL chains: chain 3 is not stitched in the layout as the file says"
 needs = ["build/flow/zrop.def", "build/flow/6_scan_swap.def", "build/flow/scan_chains.json"]
 
 [[fault]]
 name = "start_outline_shrunk"
-build = "python3 tests/faults/start_outline_shrunk.py"
+build = "python3 tests/cases/faults/start_outline_shrunk.py"
 command = "make flow-check"
 says = "FAIL utilization: starting utilization"
 needs = ["build/flow/zrop.def", "build/flow/6_scan_swap.def", "build/flow/scan_chains.json"]
@@ -93,20 +93,20 @@ needs = ["build/flow/zrop.def", "build/flow/6_scan_swap.def", "build/flow/scan_c
 # Scan shift and four-state reset simulations
 [[fault]]
 name = "scan_enable_tied_low"
-build = "python3 tests/faults/scan_enable_tied_low.py"
+build = "python3 tests/cases/faults/scan_enable_tied_low.py"
 command = "make scan-shift SCAN_NETLIST=build/flow/final/zrop.v"
 says = "FAIL UNKNOWN chain"
 needs = ["build/flow/final/zrop.v"]
 
 [[fault]]
-patch = "tests/faults/dispatch_queue_no_reset.patch"
+patch = "tests/cases/faults/dispatch_queue_no_reset.patch"
 command = "make reset-xcheck"
 says = "UNKNOWN disp_valid"
 
 # Layout figures
 [[fault]]
 name = "final_slack_drop"
-build = "python3 tests/faults/final_slack_drop.py"
+build = "python3 tests/cases/faults/final_slack_drop.py"
 command = "make -W scripts/stage_margins.py build/flow/reports/stage_margins.txt"
 says = "a stage lost more slack than its margin"
 needs = ["build/flow/reports/10_detail_place_endpoints.tsv", "build/flow/reports/11_cts_endpoints.tsv",
@@ -114,14 +114,14 @@ needs = ["build/flow/reports/10_detail_place_endpoints.tsv", "build/flow/reports
 
 [[fault]]
 name = "low_vt_to_slvt"
-build = "python3 tests/faults/low_vt_to_slvt.py"
+build = "python3 tests/cases/faults/low_vt_to_slvt.py"
 command = "make -o build/flow/final/zrop.def -W scripts/slvt_share.py build/flow/reports/slvt_share.txt"
 says = "SLVT share over its limit"
 needs = ["build/flow/final/zrop.def"]
 
 [[fault]]
 name = "slow_clock_leaf"
-build = "python3 tests/faults/slow_clock_leaf.py"
+build = "python3 tests/cases/faults/slow_clock_leaf.py"
 command = "make -o build/flow/final/zrop.spef -W scripts/clock_figures.tcl build/flow/reports/clock_figures.txt"
 says = "insertion delay over its limit"
 needs = ["build/flow/15_final.odb", "build/flow/final/zrop.spef"]
@@ -129,13 +129,13 @@ needs = ["build/flow/15_final.odb", "build/flow/final/zrop.spef"]
 # Checks of the layout flow
 # Touching its stamp runs a stage again from the databases before it, which the copy keeps.
 [[fault]]
-patch = "tests/faults/macro_left_unfixed.patch"
+patch = "tests/cases/faults/macro_left_unfixed.patch"
 command = "touch build/flow/stamps/2_macros && make flow-2_macros"
 says = "is not fixed"
 needs = ["build/flow/1_floorplan.odb"]
 
 [[fault]]
-patch = "tests/faults/ground_pin_pattern.patch"
+patch = "tests/cases/faults/ground_pin_pattern.patch"
 command = "touch build/flow/stamps/5_pdn && make flow-5_pdn"
 says = "supply pins are unconnected"
 needs = ["build/flow/1_floorplan.odb", "build/flow/2_macros.odb", "build/flow/3_pins.odb", "build/flow/4_taps.odb"]
@@ -143,13 +143,13 @@ needs = ["build/flow/1_floorplan.odb", "build/flow/2_macros.odb", "build/flow/3_
 # Synthesis and global placement are held as built, so that the constraints reach the stage that
 # checks them.
 [[fault]]
-patch = "tests/faults/dispatch_output_delay_dropped.patch"
+patch = "tests/cases/faults/dispatch_output_delay_dropped.patch"
 command = "touch build/flow/stamps/8_scan_stitch && make -o build/synth/zrop.v -o build/flow/7_global_place.odb flow-8_scan_stitch"
 says = "unconstrained endpoints"
 needs = ["build/flow/7_global_place.odb"]
 
 [[fault]]
-patch = "tests/faults/scan_port_misnamed.patch"
+patch = "tests/cases/faults/scan_port_misnamed.patch"
 command = "touch build/flow/stamps/8_scan_stitch && make -o build/synth/zrop.v -o build/flow/7_global_place.odb flow-8_scan_stitch"
 says = "constraint matches nothing: get_ports {scan_in[16]}"
 needs = ["build/flow/7_global_place.odb"]

@@ -120,10 +120,11 @@ layer values, and the correlation and margin records (`doc/flow.rst`, runs R07 a
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its release run R09 (`runs/r09_release.rst`) built commit fc2e9d5
-from a clean checkout: SIGNOFF PASS under the release bars with the record check, every own check passing
-but the layer RC correlation, so the block is released **not signed off**, with `rc_correlation` open in
-`signoff/pending`. View hashes of R09 (sha256):
+Releases are named by commit, and release 1.0 is commit f9ee221. A tag on it, where one is set, is a
+convenience only. The release run R09 (`runs/r09_release.rst`) built commit fc2e9d5 from a clean checkout:
+SIGNOFF PASS under the release bars with the record check, every own check passing but the layer RC
+correlation, so the block is released **not signed off**, with `rc_correlation` open in `signoff/pending`.
+View hashes of R09 (sha256):
 
 | View | sha256 |
 |---|---|
