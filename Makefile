@@ -10,6 +10,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include model/model.mk
+-include eco/eco1/eco1.mk
 
 # FUNCTION
 # The bench and its mutants run as the sign-off command judges them.
@@ -26,10 +27,11 @@ model-test:
 	$(PYTHON) -m pytest -q model
 
 # CONTINUOUS INTEGRATION
-# Function first, then the flow through global placement, its equivalence with the RTL, the
-# early sign-off of the placed DEF and the floorplan and scan rules.
+# Function first, the patched RTL of ECO 1 with its own bench too, then the flow through global
+# placement, its equivalence with the RTL, the early sign-off of the placed DEF and the floorplan and
+# scan rules.
 .PHONY: ci early equivalence-ci
-ci: model-test mutants flow-ci equivalence-ci early
+ci: model-test mutants eco1-mutants flow-ci equivalence-ci early
 
 # The stitched netlist of the flow's last CI stage is proved equal to the RTL.
 equivalence-ci: $(FLOW_DIR)/8_scan_stitch.odb
@@ -40,16 +42,18 @@ early: $(FLOW_DIR)/8_scan_stitch.odb
 
 # SIGN-OFF
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the project's own
-# checks and the view checks on the same build. Runs outside CI.
+# checks and the view checks on the same build; then the same for ECO 1 on that layout. Runs outside CI.
 FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
 .PHONY: signoff own-checks
-signoff: layout views
+signoff: layout views eco1
 	status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views-check views-budgets || status=1; \
+	  $(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco1 || status=1; \
+	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	  exit $$status
 
 own-checks: layout
