@@ -117,60 +117,52 @@ while {[llength $unplaced] > 0} {
   set unplaced $waiting
 }
 
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# ROUTING OF THE TOUCHED NETS
-proc route_touched {nets} {
-  dict for {name net} $nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# Only the given cells move: every other placed cell is locked while they are legalized.
+proc legalize_only {insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $::build/reports/route_drc.rpt -droute_end_iter $::route_iterations \
-    -bottom_routing_layer $::TECH_MIN_ROUTING_LAYER -top_routing_layer $::TECH_MAX_ROUTING_LAYER -verbose 1
-  return [detailed_route_num_drvs]
-}
-
-proc nets_of {insts} {
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-  return $nets
 }
 
 set new_cells {}
 foreach cell $eco_added {
   lappend new_cells [$block findInst [lindex $cell 0]]
 }
-set touched [dict merge $touched [nets_of $new_cells]]
+legalize_only $new_cells
+check_placement -verbose
+
+# GLOBAL ROUTES OF THE TOUCHED NETS
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 puts "[dict size $touched] nets routed again"
-set violations [route_touched $touched]
+global_route -end_incremental
 
 # SIZES OF THE NEW CELLS
-# The new cells were sized by synthesis for its wire estimate. On the extracted wires they are sized
-# again, and only they: every other cell is held, and no buffer is added. The margin keeps the
-# paths through them clear of the difference between the flow's extraction and sign-off's.
+# The new cells were sized by synthesis for its wire estimate. On the global routes they are sized
+# again, and only they: every other cell and net is held, and no buffer is added. The margin keeps
+# the paths through them clear of the difference between global routes and extraction. All of
+# this comes before the one detailed route, so that the router disturbs as few wires as it can.
 set eco_sizing_margin 25.0
-set_cut_resistance
-extract_parasitics -ext_model_file $extraction_rules
+estimate_parasitics -global_routing
 set_dont_touch [get_cells -filter "name !~ *eco1_cell_*" *]
 set_dont_touch [get_nets -filter "name !~ *eco1_net_*" *]
 set masters {}
@@ -190,19 +182,14 @@ foreach inst $new_cells {
 puts "[llength $resized] new cells sized again"
 if {[llength $resized] > 0} {
   global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $resized $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set violations [route_touched [nets_of $resized]]
+  legalize_only $resized
+  global_route -end_incremental
 }
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter $route_iterations \
+  -bottom_routing_layer $TECH_MIN_ROUTING_LAYER -top_routing_layer $TECH_MAX_ROUTING_LAYER -verbose 1
+set violations [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $build/reports/antennas_eco.rpt]
 
 # FILL AND CHECKS
