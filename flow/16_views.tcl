@@ -4,24 +4,44 @@ source $flow_dir/backend.tcl
 # One view a session: a timing model written with several corners loaded would take the slow
 # corner's clock-to-output at every corner.
 set view $::env(VIEW)
-set views $build/views
+set views $::env(VIEW_DIR)
 file mkdir $views
 
 # ABSTRACT AND NETLIST
 if {$view eq "abstract"} {
-  read_db $build/15_final.odb
+  read_db $::env(VIEW_DB)
   write_abstract_lef $views/$design.lef
   write_verilog -remove_cells [concat $TECH_FILL_CELLS $TECH_TAP_CELL] $views/$design.v
   exit
 }
 
 # PARASITICS
-# The kit has one set of extraction rules, so one extraction serves every corner.
+# OpenRCX extracts the routed DEF with the kit's rules and via resistance, as sign-off does. The
+# router's own extractor gives about 8.7% more capacitance than the extraction that the block is
+# signed off with. The kit has one set of extraction rules, so one extraction serves every corner.
 if {$view eq "parasitics"} {
-  read_db $build/15_final.odb
+  read_physical
+  read_def $::env(VIEW_DEF)
   set_cut_resistance
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $::env(VIEW_SPEF)
+  set raw $::env(VIEW_SPEF).raw
+  write_spef $raw
+
+  # The layout is flat, so a slash is part of a name, and the divider becomes | as in sign-off's
+  # parasitics. The date is left empty, so that the view changes only with its content.
+  set in [open $raw]
+  set out [open $::env(VIEW_SPEF) w]
+  while {[gets $in line] >= 0 && $line ne "*NAME_MAP"} {
+    regsub {^\*DATE .*} $line {*DATE ""} line
+    regsub {^\*DIVIDER /$} $line {*DIVIDER |} line
+    puts $out $line
+  }
+  puts $out $line
+  fcopy $in $out
+  close $in
+  close $out
+  file delete $raw
   exit
 }
 
@@ -49,7 +69,7 @@ if {$view eq "liberty"} {
   foreach lib [concat [set ::TECH_LIBS_[string toupper $corner]] $TECH_MACRO_LIBS] {
     read_liberty -corner $corner $lib
   }
-  read_db $build/15_final.odb
+  read_db $::env(VIEW_DB)
   read_constraints_on_parasitics $::env(VIEW_SDC) [list $corner $views/${design}_$corner.spef]
   write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   exit
@@ -68,7 +88,7 @@ if {$view eq "sdc"} {
     }
     dict set spefs $corner $views/${design}_$corner.spef
   }
-  read_db $build/15_final.odb
+  read_db $::env(VIEW_DB)
   read_constraints_on_parasitics $::env(VIEW_SDC) $spefs
   set sdc $views/${design}_$::env(VIEW_MODE).sdc
   write_sdc $sdc

@@ -44,58 +44,100 @@ $(FINAL_DIR)/$(FLOW_DESIGN).png: $(FLOW_DIR)/stamps/final_picture | $(FINAL_DIR)
 	  || { tail -20 $(FLOW_DIR)/logs/final_picture.log; exit 1; }
 
 # HAND-OFF VIEWS
-# Timing models are written one corner a session, from constraints without set_driving_cell. The
-# kit has one set of extraction rules, so the parasitics of every corner are copies of one extraction.
-$(FLOW_DIR)/stamps/views: $(FLOW_DIR)/stamps/15_final FORCE
-	$(call content_stamp,flow/16_views.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(FLOW_DIR)/stamps/15_final,$(PNR))
-
+# A set of views is written from one routed layout and named by its make target. For a set NAME,
+# view_dir.NAME is its folder, view_db.NAME, view_def.NAME and view_gds.NAME are the layout's
+# database, DEF and GDS, and view_layout.NAME lists the files or stamps whose content the views rest
+# on. The parasitics are extracted from the DEF by OpenRCX, and every other view comes from the
+# database in the router. Timing models are written one corner a session, from constraints without
+# set_driving_cell. The kit has one set of extraction rules, so the parasitics of every corner are
+# copies of one extraction.
 FLOW_SDC_DIR = $(dir $(FLOW_SDC))
 
-$(VIEWS_DIR)/sdc/%.sdc: $(FLOW_SDC_DIR)%.sdc $(FLOW_DIR)/stamps/views
-	@mkdir -p $(dir $@)
-	sed '/set_driving_cell/d' $< > $@
+view_files = $(addprefix $(view_dir.$(1))/$(FLOW_DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) \
+  $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
 
-VIEW_SDC_COPIES = $(patsubst $(FLOW_SDC_DIR)%,$(VIEWS_DIR)/sdc/%,$(wildcard $(FLOW_SDC_DIR)*.sdc))
-VIEW_SPEFS := $(VIEW_CORNERS:%=$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef)
+# One session of the view script on a set: $(1) the set, $(2) the view's settings and tool, $(3) the log.
+view_session = VIEW_DIR=$(view_dir.$(1)) VIEW_DB=$(view_db.$(1)) VIEW_DEF=$(view_def.$(1)) $(FLOW_ENV) \
+  $(2) flow/16_views.tcl > $(view_dir.$(1))/logs/$(3).log 2>&1 || { tail -20 $(view_dir.$(1))/logs/$(3).log; exit 1; }
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).lef $(VIEWS_DIR)/$(FLOW_DESIGN).v &: $(FLOW_DIR)/stamps/views | $(FLOW_DIR)/15_final.odb
-	VIEW=abstract $(FLOW_ENV) $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_abstract.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
+define view_rules
+$(view_dir.$(1))/inputs.sha256: $(view_layout.$(1)) $(FLOW_TECH) FORCE
+	$$(call content_stamp,flow/16_views.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(view_layout.$(1)),$$(PNR) $$(OPENROAD))
+	@mkdir -p $(view_dir.$(1))/logs
 
-$(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef: $(FLOW_DIR)/stamps/views | $(FLOW_DIR)/15_final.odb
-	@mkdir -p $(dir $@)
-	VIEW=parasitics VIEW_SPEF=$@ $(FLOW_ENV) $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_parasitics.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/views_parasitics.log; exit 1; }
+$(view_dir.$(1))/sdc/%.sdc: $(view_dir.$(1))/inputs.sha256 | $(FLOW_SDC_DIR)%.sdc
+	@mkdir -p $$(dir $$@)
+	sed '/set_driving_cell/d' $(FLOW_SDC_DIR)$$*.sdc > $$@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef: $(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef
-	cp $< $@
+$(view_dir.$(1))/$(FLOW_DESIGN).lef $(view_dir.$(1))/$(FLOW_DESIGN).v &: $(view_dir.$(1))/inputs.sha256 | $(view_db.$(1))
+	$$(call view_session,$(1),VIEW=abstract $$(PNR),abstract)
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.lib: $(FLOW_DIR)/stamps/views $(VIEW_SDC_COPIES) $(VIEWS_DIR)/$(FLOW_DESIGN)_%.spef
-	VIEW=liberty VIEW_CORNER=$* VIEW_SDC=$(VIEWS_DIR)/sdc/$(notdir $(FLOW_SDC)) $(FLOW_ENV) $(PNR) flow/16_views.tcl \
-	  > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+$(view_dir.$(1))/rc/$(FLOW_DESIGN).spef: $(view_dir.$(1))/inputs.sha256 | $(view_def.$(1))
+	@mkdir -p $$(dir $$@)
+	$$(call view_session,$(1),VIEW=parasitics VIEW_SPEF=$$@ $$(OPENROAD) -no_init -no_splash -exit,parasitics)
 
-$(VIEWS_DIR)/$(FLOW_DESIGN)_%.sdc: $(FLOW_DIR)/stamps/views $(VIEW_SPEFS)
-	VIEW=sdc VIEW_MODE=$* VIEW_SDC=$(FLOW_SDC_DIR)$(FLOW_DESIGN)_$*.sdc VIEW_CORNERS="$(VIEW_CORNERS)" $(FLOW_ENV) \
-	  $(PNR) flow/16_views.tcl > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+$(view_dir.$(1))/$(FLOW_DESIGN)_%.spef: $(view_dir.$(1))/rc/$(FLOW_DESIGN).spef
+	cp $$< $$@
 
-$(VIEWS_DIR)/$(FLOW_DESIGN).gds: $(FINAL_DIR)/$(FLOW_DESIGN).gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+$(view_dir.$(1))/$(FLOW_DESIGN)_%.lib: $(view_dir.$(1))/inputs.sha256 $(view_dir.$(1))/$(FLOW_DESIGN)_%.spef \
+  $(patsubst $(FLOW_SDC_DIR)%,$(view_dir.$(1))/sdc/%,$(wildcard $(FLOW_SDC_DIR)*.sdc)) | $(view_db.$(1))
+	$$(call view_session,$(1),VIEW=liberty VIEW_CORNER=$$* VIEW_SDC=$(view_dir.$(1))/sdc/$(notdir $(FLOW_SDC)) $$(PNR),$$*)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(FLOW_DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+$(view_dir.$(1))/$(FLOW_DESIGN)_%.sdc: $(view_dir.$(1))/inputs.sha256 $(VIEW_CORNERS:%=$(view_dir.$(1))/$(FLOW_DESIGN)_%.spef) \
+  | $(view_db.$(1))
+	$$(call view_session,$(1),VIEW=sdc VIEW_MODE=$$* VIEW_SDC=$(FLOW_SDC_DIR)$(FLOW_DESIGN)_$$*.sdc VIEW_CORNERS="$(VIEW_CORNERS)" $$(PNR),$$*)
 
-# VIEW CHECKS
+$(view_dir.$(1))/$(FLOW_DESIGN).gds: $(view_gds.$(1))
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
 # Each view is loaded once by the open timer, OpenROAD or KLayout, as chip integration reads it, and
 # any warning or error fails the check. The port budgets compare the timing models with the constraints.
-$(VIEWS_DIR)/check.txt: scripts/check_views.py scripts/check_views.tcl $(VIEW_FILES)
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
-	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --work $(VIEWS_DIR)/check --report $@.part
-	mv $@.part $@
+$(view_dir.$(1))/check.txt: scripts/check_views.py scripts/check_views.tcl $(call view_files,$(1))
+	$(PYTHON) scripts/check_views.py --views $(view_dir.$(1)) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
+	  --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) --work $(view_dir.$(1))/check --report $$@.part
+	mv $$@.part $$@
 
-$(VIEWS_DIR)/port_budgets.txt: scripts/port_budgets.py scripts/port_budgets.tcl $(VIEW_FILES)
-	$(PYTHON) scripts/port_budgets.py --views $(VIEWS_DIR) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
-	  --corners $(VIEW_CORNERS) --work $(VIEWS_DIR)/budgets --report $@.part
-	mv $@.part $@
+$(view_dir.$(1))/port_budgets.txt: scripts/port_budgets.py scripts/port_budgets.tcl $(call view_files,$(1))
+	$(PYTHON) scripts/port_budgets.py --views $(view_dir.$(1)) --design $(FLOW_DESIGN) --tech $(FLOW_TECH) \
+	  --corners $(VIEW_CORNERS) --work $(view_dir.$(1))/budgets --report $$@.part
+	mv $$@.part $$@
+
+.PHONY: $(1) $(1)-check $(1)-budgets
+$(1): $(call view_files,$(1))
+
+$(1)-check: $(view_dir.$(1))/check.txt
+	cat $$<
+
+$(1)-budgets: $(view_dir.$(1))/port_budgets.txt
+	cat $$<
+endef
+
+# VIEWS OF THE FINAL LAYOUT
+view_dir.views := $(VIEWS_DIR)
+view_db.views := $(FLOW_DIR)/15_final.odb
+view_def.views := $(FINAL_DIR)/$(FLOW_DESIGN).def
+view_gds.views := $(FINAL_DIR)/$(FLOW_DESIGN).gds
+view_layout.views := $(FLOW_DIR)/stamps/15_final
+$(eval $(call view_rules,views))
+
+# VIEWS OF THE ECO LAYOUT
+# Release 1.1 hands over the layout of ECO 1, which the ECO's rules write to build/eco1/layout. Its
+# views are written once that layout exists, and their stamp holds the hash of its database and DEF.
+ECO1_VIEWS_BUILD := build/eco1
+view_dir.eco1-views := $(ECO1_VIEWS_BUILD)/views
+view_db.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).odb
+view_def.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).def
+view_gds.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).gds
+view_layout.eco1-views := $(view_db.eco1-views) $(view_def.eco1-views)
+
+ifneq ($(wildcard $(view_db.eco1-views)),)
+$(eval $(call view_rules,eco1-views))
+else
+.PHONY: eco1-views eco1-views-check eco1-views-budgets
+eco1-views eco1-views-check eco1-views-budgets:
+	@echo "$(ECO1_VIEWS_BUILD)/layout holds no $(FLOW_DESIGN).odb, so the views of ECO 1 can't be written"; exit 1
+endif
 
 # OWN CHECKS OF THE LAYOUT
 # Each exits non-zero when its target is missed; sign-off measures the rest.
@@ -138,19 +180,11 @@ $(ECO_DIR)/$(FLOW_DESIGN).gds: $(ECO_DIR)/$(FLOW_DESIGN).def flow/merge_gds.py
 	  --lef $(TECH_LEF) $(TECH_CELL_LEFS) $(TECH_MACRO_LEFS) --cells $(TECH_GDS) --macros $(TECH_MACROS) \
 	  --top $(FLOW_DESIGN) --out $@ > $(FLOW_DIR)/logs/eco_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/eco_gds.log; exit 1; }
 
-.PHONY: layout views views-check views-budgets layout-checks eco $(addprefix flow-,$(BACKEND_STAGES))
+.PHONY: layout layout-checks eco $(addprefix flow-,$(BACKEND_STAGES))
 $(foreach stage,$(BACKEND_STAGES),$(eval flow-$(stage): $(FLOW_DIR)/$(stage).odb))
 
 layout: $(FINAL_DIR)/$(FLOW_DESIGN).gds $(FINAL_DIR)/$(FLOW_DESIGN).png
 	cat $(FLOW_DIR)/reports/15_final.txt
-
-views: $(VIEW_FILES)
-
-views-check: $(VIEWS_DIR)/check.txt
-	cat $<
-
-views-budgets: $(VIEWS_DIR)/port_budgets.txt
-	cat $<
 
 layout-checks:
 	@failed=0; for check in $(LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; exit $$failed
