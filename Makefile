@@ -54,6 +54,7 @@ signoff: layout views eco1
 	  $(MAKE) --no-print-directory views-check views-budgets || status=1; \
 	  $(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
+	  $(MAKE) --no-print-directory eco1-views eco1-views-check eco1-views-budgets || status=1; \
 	  exit $$status
 
 own-checks: layout
