@@ -175,15 +175,15 @@ every macro model in every run:
   against the dirty write-backs that reach L2, fill writes against the first-half AR bursts, and the staging
   beats, sweeps and flush accesses as the table gives them.
 
-The frozen RTL departs from the rule in two ways, which the bench allows, counts and prints at the end of
-each run:
+Enables are judged at the edges of ``clk``. No enable may be seen at an edge at which the core reset is held
+and which follows another such edge. The first edge of a reset still sees the enables of the cycle before it,
+because the registers take the reset at that edge, and the sweep writes word 0 at the first edge after the
+reset is released.
 
-- The S1 read is repeated in every cycle in which the quad waits in S1 for S2, because the read enable
-  follows the S1 valid and not the move to S2. The bench therefore checks only that every quad and every
-  fill has its HiZ read, and not that there are no others. In the workload run most S1 reads are such
-  repeats.
-- While the core reset is held, all four HiZ macros write word 0 in every cycle, because the reset starts
-  the sweep.
+The frozen RTL of release 1.0 departed from the rule in two ways, which its bench allowed and counted. The S1
+read was repeated in every cycle in which a quad waited in S1, because the read enable followed the S1 valid
+and not the move to S2, and all four HiZ macros wrote word 0 in every cycle while the core reset was held.
+ECO 1 (release 1.1) removes both, and its bench checks every HiZ enable against the table.
 
 
 Formats
@@ -432,6 +432,10 @@ RTL freeze
 The RTL was frozen at commit d8f5611 ("Send each write-back slot once"), once the first whole sign-off and
 the bench's last sections had been worked through. From then on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
+
+After release 1.0 the RTL stays frozen, and a change is made as an ECO on the routed database: its RTL and
+bench changes are patches in ``eco/``, applied to a copy. ECO 1 (``eco/eco1``, release 1.1) brings the HiZ
+enables to section Macro enables and the victim order to section Victim choice.
 
 
 Floorplan

@@ -470,14 +470,12 @@ def main():
         for inst in sorted(removed):
             handle.write(f"  {{{inst}}}\n")
         handle.write("}\n")
-    # Nets whose wires the layout change removes and routes again
+    # Nets whose wires change: new ones, those on moved pins and those of removed cells, which go
     touched = {net for _, connections in added.values() for net in connections.values()}
     for pin, target in rewires:
         touched.update((old.pin_net[pin], target))
     for inst in removed:
         touched.update(net for (name, _), net in old.pin_net.items() if name == inst)
-    dropped = {net for net in touched if net not in used and not loads.get(net) and
-               (old.driver.get(net, ("", ""))[0] in removed or old.driver.get(net) is None)}
     summary = {
         "endpoints_compared": compared,
         "endpoints_changed": [f"{i}/{b}" for i, b, _ in changed],
@@ -487,12 +485,12 @@ def main():
         "added": {name: master for name, (master, _) in sorted(added.items())},
         "rewired": [f"{i}/{b}" for (i, b), _ in rewires],
         "nets_new": len({c[name] for _, c in added.values() for name in c}),
-        "nets_touched": len(touched - dropped),
+        "nets_touched": len(touched),
         "patterns": WORDS * 64,
     }
     json.dump(summary, open(args.json, "w"), indent=2)
     print(f"{len(added)} cells added, {len(removed)} removed, {len(rewires)} pins moved, "
-          f"{summary['nets_touched']} nets to route again")
+          f"{summary['nets_touched']} nets whose wires change")
 
 
 if __name__ == "__main__":

@@ -113,12 +113,14 @@ except = [
 reason = "the logic of the old victim order and HiZ enables that the patch replaces has no load left and is removed"
 
 # ECO TARGETS
-# Set from the planned change before the layout change was run. The patch rebuilds six endpoints
-# (victim_way[1:0] and the four HiZ enables) from 64 cells of the patched synthesis and removes the
-# 38 cells that lose their loads. Every other cell is locked during legalization, so none moves, and
-# no repair is planned, so none is resized. The 163 nets on new, removed and rewired pins are
-# routed again. The router may also reroute neighbours of those nets to clear its own violations,
-# which the bound allows for by half as many again.
+# Set from the planned change (make eco1-patch) before the layout change is run. The patch rebuilds
+# six endpoints (victim_way[1:0] and the four HiZ enables) from 64 cells of the patched synthesis and
+# removes the 38 cells that lose their loads. Every other cell is locked during legalization, so none
+# moves, and only the new cells are sized, so no start cell is resized. 207 nets change their wires:
+# the 64 new ones, those on moved pins and new cells' inputs, and those of the removed cells. The
+# router may also reroute neighbours of those nets to clear its own violations, which the bound allows
+# for by half as many again. An earlier statement of this bound (245) left out the nets of removed
+# cells, which sign-off counts as rerouted.
 [[goal]]
 figure = "cells_added"
 max = 64
@@ -137,7 +139,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 245
+max = 310
 
 # FAULTS
 # A start cell that the change does not touch is moved by one site in the ECO's final layout.
