@@ -14,3 +14,18 @@ zrop,setup_slack_ns,0.104734
 zrop,synth_cells,57928
 zrop,timed_endpoints,74661
 zrop,wire_length_um,798643
+zrop_eco1,bench_hit_latency_cycles,8
+zrop_eco1,bench_hit_throughput_pct,100
+zrop_eco1,cell_area_um2,10940.4
+zrop_eco1,core_area_um2,46570.4
+zrop_eco1,die_area_um2,48505.2
+zrop_eco1,excepted_endpoints,7738
+zrop_eco1,exceptions,9
+zrop_eco1,hold_slack_ns,0.004849
+zrop_eco1,max_delays_ns,31.4
+zrop_eco1,period_ns,1
+zrop_eco1,power_mw,119.919
+zrop_eco1,setup_slack_ns,0.070707
+zrop_eco1,synth_cells,58190
+zrop_eco1,timed_endpoints,74661
+zrop_eco1,wire_length_um,799507
