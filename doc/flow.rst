@@ -55,7 +55,8 @@ Stage                Work                                                       
 
 ``make layout`` builds through ``15_final`` and merges the GDS (``flow/merge_gds.py``). ``make views`` writes
 the LEF, netlist, Liberty and SPEF for SS, TT and FF and the SDC of each mode, and ``make eco`` writes the ECO
-layout beside the final one. ``make flow-STAGE`` builds the chain up to that stage. The ECO reads the final
+layout beside the final one. The SPEF view is extracted by OpenRCX from the routed DEF with the kit's rules and
+via resistance, as sign-off extracts the block, and the timing models are written from it. ``make flow-STAGE`` builds the chain up to that stage. The ECO reads the final
 parasitics, or the sign-off run's own where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them.
 
 A stage is redone when the content of its inputs changes, not their dates. Its stamp in ``build/flow/stamps``
@@ -65,6 +66,34 @@ database depends on the stamp. A change early in the chain therefore redoes ever
 with new dates redoes nothing. The technology set-up and synthesis have stamps of their own. Synthesis reads the
 layer values, so new values redo synthesis and the whole layout. To run one stage again on unchanged inputs we
 touch its stamp, and the stages after it stay as they are.
+
+
+Functional ECO
+==============
+
+After a release the RTL, bench, constraints and stages stay frozen, and a functional change is made on the
+routed database. ECO 1 (``eco/eco1``) is the pattern for the next one:
+
+1. The RTL and bench changes are patches, ``eco/eco1/rtl.patch`` and ``tb.patch``, which ``make eco1-copy``
+   applies to a copy in ``build/eco1``. The bench patch is written from the specification, apart from the RTL
+   patch.
+2. ``make eco1-patch`` synthesizes the patched RTL with the frozen script, flattens it with the routed
+   netlist's names (``eco/eco1/flatten.tcl``) and computes the change (``scripts/netlist_patch.py``). Every
+   net of both netlists is simulated on random values of the registers, macro outputs and ports that they
+   share. The register, macro and port inputs whose function differs are rebuilt from the patched netlist's
+   cells, back to nets whose function the routed netlist already has, and cells left without a load are
+   removed. The result is ``build/eco1/patch/change.tcl`` and a summary with the planned counts.
+3. ``make eco1`` runs ``eco/eco1/eco.tcl`` on ``15_final.odb``. New cells start at the mean position of what they
+   connect and are legalized with every other cell locked. The touched nets are routed globally, the new cells
+   alone are sized on those routes, and one detailed route, fill, checks and extraction follow.
+4. ``signoff/zrop_eco1.toml`` signs the result off with the same limits, a ``[frozen]`` table against the
+   1.0 DEF and goals on the counts of the change, set from the planned counts before the layout change is
+   run. ``make eco1-own-checks`` and ``make eco1-views`` give the project's layout checks and the hand-off
+   views of the ECO layout.
+
+The change is proved by sign-off's ``equiv`` (against the patched synthesis) and ``rtl`` (against the patched
+RTL), so a wrong match of the random simulation shows there. Sign-off counts the nets of removed cells as
+rerouted, and the router also reroutes some neighbours of the touched nets (40 in R10).
 
 
 Settings

@@ -5,7 +5,9 @@ ZROP integration notes
 ZROP sits in each shader cluster between the rasterizer (west), shader dispatch (east) and the GPU L2 (north),
 with the register ring and scan on its south edge. The GPU has eight of them. These notes give what the GPU
 around the unit must provide, and what the hand-off views hold. The ports and registers themselves are
-specified in the ZROP interface. The figures below come from run R08, a clean build of commit 3c4a7b3.
+specified in the ZROP interface. Release 1.1 hands over the layout of ECO 1, which brings the HiZ enables
+and the victim order to the specification on the routed database of release 1.0, and the figures below are
+those of that layout in run R10.
 
 
 Eight units
@@ -175,14 +177,23 @@ Every budget not set in ps is 40% of its clock's period. ``scan_en`` and ``test_
 mode. Each reset is asserted asynchronously and must also reach the synchronizers of the other clock within
 one ``clk`` period beyond its budget.
 
-``make views-budgets`` sets each corner's timing model, at the constraints' port driver and load, against the
-functional budgets, and fails on a negative margin. The thinnest margins were:
+``make eco1-views-budgets`` sets each corner's timing model, at the constraints' port driver and load,
+against the functional budgets, and fails on a negative margin. The timing models leave these margins, in ps,
+worst over SS, TT and FF:
 
-The timing models use at most these shares of each budget, worst over SS, TT and FF (margin left, in ps, as
-``make views-budgets`` gives it): rasterizer inputs 245.3 late and 1.3 early, outputs 379.5 and 75.2;
-dispatch inputs 190.5 and 17.5, outputs 273.1 and 70.5; AXI inputs 155.2 and 2.7, outputs 220.1 and 62.7;
-ring inputs 4,596.0 and 26.3, outputs 5,550.8 and 71.7. The early margins of the rasterizer and AXI inputs
-are thin, so a neighbour should not launch those ports ahead of the mean arrival.
+============  ==========  ===========  ===========  ============
+Interface     Input late  Input early  Output late  Output early
+============  ==========  ===========  ===========  ============
+Rasterizer    249.2       0.4          382.1        72.8
+Dispatch      196.1       16.3         274.2        69.0
+AXI           160.1       1.0          222.7        61.8
+Ring          4,636.7     24.7         5,559.6      68.7
+============  ==========  ===========  ===========  ============
+
+The early margins of the rasterizer and AXI inputs are thin, so a neighbour should not launch those ports
+ahead of the mean arrival. The models come from the same extraction that sign-off times the block with, which
+gives less capacitance than the flow's own extractor, so the early margins are thinner than those of release
+1.0 (1.3 and 2.7 ps) and the late ones a few ps wider.
 
 
 Supply and power
@@ -191,7 +202,9 @@ Supply and power
 VDD and VSS reach the block as vertical straps on M9, 1.6 um wide at 10 um pitch over the height of the core.
 These are the block's supply pins, and the chip's grid must land on every one of them.
 
-On the workload at SS the block draws 119.9 mW, most of it in the ten macros. The static IR drop is 0.88%
+On the workload at SS the block draws 119.9 mW, 104.3 mW of it in the ten macros, which sign-off takes at
+the specification's fixed figure per macro whatever their enables do. ECO 1 cuts the HiZ enables from 5.78 to
+1.94 per quad on the bench workload, so the macros' real share lies below that figure. The static IR drop is 0.88%
 (5.5 mV) of 0.63 V from the block's M9 pins, against its 3% share. Drops of the levels add, so the chip's
 grid must hold its own drop to the rest of the supply budget.
 
@@ -220,10 +233,11 @@ the chip routes no signal across the block, on any layer, because the block's pa
 Hand-off views
 ==============
 
-``make views`` writes every view to ``build/flow/views/`` from the final routed database, one view a session.
+``make eco1-views`` writes every view of the ECO 1 layout to ``build/eco1/views/``, one view a session.
+``make views`` writes the same set for the 1.0 layout to ``build/flow/views/``.
 
 ================  ====================================  ==================
-View              File in ``build/flow/views/``           Corner or mode
+View              File in ``build/eco1/views/``           Corner or mode
 ================  ====================================  ==================
 GDS               ``zrop.gds``                          
 LEF abstract      ``zrop.lef``                          
@@ -233,15 +247,16 @@ SPEF              ``zrop_ss.spef``, ``_tt``, ``_ff``    one extraction
 SDC               ``zrop_func.sdc``, ``_shift``         func, shift
 ================  ====================================  ==================
 
-The kit has one set of extraction rules, so the three SPEF files are copies of one extraction, with the kit's
-per-cut via resistance. The timing models cover the functional mode only, and shift mode is timed with the
+The SPEF is extracted by OpenRCX with the kit's rules and per-cut via resistance, as sign-off extracts the
+block, and the timing models are written from it. The kit has one set of extraction rules, so the three SPEF
+files are copies of one extraction. The timing models cover the functional mode only, and shift mode is timed with the
 netlist, SPEF and ``zrop_shift.sdc``. In the SDC views the mean arrival is named as a ``-reference_pin`` on one
-register of each clock (``u_tags/g_line[61].tag[1]`` for ``clk``, ``u_ring/storage[7][31]`` for ``clk_ring``).
+register of each clock (``u_hazard/g_entry[6].stored[43]`` for ``clk``, ``u_ring/shadow[192]`` for ``clk_ring``).
 
 ``make views-check`` loads each view once, as integration reads it: the LEF in OpenROAD after the kit's LEFs,
 each Liberty and SPEF in OpenSTA with the kit's libraries, each SDC on the netlist with the SS parasitics, and
 the GDS in KLayout. It also requires the same ports in the abstract, the models and the netlist, and fails on
-any warning it does not know. On run R09 it passed with 11 views and no fault. It was seen to fail on an SDC
+any warning it does not know. On run R10 it passed on both layouts with 11 views and no fault. It was seen to fail on an SDC
 line naming a port that does not exist and on a SPEF with a renamed net.
 
 In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock

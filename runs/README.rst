@@ -88,3 +88,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,938 / 14,348
+   * - R10 functional ECO 1 and release 1.1
+     - 1.0 layout, ECO on its routed database, sign-off of both, own and view checks
+     - +104.7 (1.0), +70.7 (ECO)
+     - 0
+     - +4.4 (1.0), +4.8 (ECO)
+     - 0
+     - 0
+     - 10,938 / 14,348 (1.0), 10,940 / 14,348 (ECO)

@@ -10,78 +10,83 @@ The block is built flat as one level, `zrop`, on ASAP7 at 1.0 GHz, with ten SRAM
 
 ![Floorplan of the routed block: macros, cells by unit, clock root and pin sides](doc/layout.png)
 
-**Status: not signed off.** The sign-off command passes (SIGNOFF PASS), but one of the project's own checks
-fails and stands in `signoff/pending`: the layer RC correlation of requirement 4, with 62 of the 500 worst
-setup paths estimated more than 5% away from extraction (largest +11.3%) on run R08. The release run (R09)
-gives SIGNOFF PASS under the release bars, with its figures within the record of R08; the open item is the
-project's own check, which the sign-off command does not make.
+The picture shows the routed layout of release 1.0. ECO 1 changes it in place: 64 cells added in free sites
+and 38 removed, no other cell moved.
+
+**Status of release 1.1: not signed off.** The block that goes to integration is the layout of ECO 1
+(`zrop_eco1`), made on the routed database of release 1.0. The sign-off command passes at both levels,
+`zrop` and `zrop_eco1` (SIGNOFF PASS on the record run R10 and under the release bars), and every project
+check passes on both layouts but one, which stands in `signoff/pending`: the layer RC correlation of
+requirement 4, with 38 of the 500 worst setup paths estimated more than 5% away from extraction on the ECO 1
+layout (largest +9.5%) and 62 on the 1.0 layout (largest +11.3%).
 
 ## Targets and results
 
-Measured on run R08 (`runs/r08_closure.rst`): a clean checkout of commit 3c4a7b3 built from an empty build
-folder, then the whole sign-off with `--record`, the project's own checks and the view checks. The release
-run R09 rebuilt the same layout from commit fc2e9d5 and its figures agree with R08's (`runs/r09_release.rst`).
-Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF. SRAM timing and power rest on typical-only
-models, so macro-path and power figures are estimates.
+Measured on run R10 (`runs/r10_eco1.rst`): a clean checkout of commit 30c428d built from an empty build
+folder with `make signoff SIGNOFF_FLAGS=--record`, which builds and signs off the 1.0 layout and then ECO 1
+with its own checks and views. The figures are those of the ECO 1 layout. Slow corner SS, 0.63 V, 100 C with
+5% OCV; hold also at FF. SRAM timing and power rest on typical-only models, so macro-path and power figures
+are estimates.
 
-| Target | Limit | Measured | Checked by |
+| Target | Limit | Measured (ECO 1, R10) | Checked by |
 |---|---|---|---|
-| Setup, func mode at 1.0 GHz, 30 ps uncertainty | slack >= 0 | +104.7 ps | sign-off slack |
-| Hold, every corner, 8 ps uncertainty | slack >= 0 | +4.4 ps (FF) | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +4.62 ns, hold +4.4 ps | sign-off slack |
+| Setup, func mode at 1.0 GHz, 30 ps uncertainty | slack >= 0 | +70.7 ps (1.0: +104.7) | sign-off slack |
+| Hold, every corner, 8 ps uncertainty | slack >= 0 | +4.8 ps (FF) | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +4.62 ns, hold +4.8 ps | sign-off slack |
 | Core clock insertion delay, all sinks with macros | <= 350 ps | 335.1 ps | `scripts/clock_figures.tcl` |
 | Core clock skew | <= 80 ps | 31.1 ps | `scripts/clock_figures.tcl` |
-| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; port registers within 10.5 ps of the mean; timing models within budget | sign-off sdc, clocks; `make views-budgets` |
-| SLVT share of instances | <= 28% | 11.12% | `scripts/slvt_share.py` |
+| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; port registers within 10.3 ps of the mean; timing models within budget | sign-off sdc, clocks; `make eco1-views-budgets` |
+| SLVT share of instances | <= 28% | 11.14% | `scripts/slvt_share.py` |
 | Static IR drop per rail | <= 3% | 0.88% (5.5 mV) | sign-off ir |
-| Power on the workload, SS | (reported) | 119.9 mW | sign-off power |
+| Power on the workload, SS | (reported) | 119.9 mW, macros at the specification's fixed figure | sign-off power |
+| HiZ macro enables per quad, bench workload | one read per quad and per allocation | 1.94 (1.0: 5.78) | bench macro enable check; probe in R10 |
 | Starting utilization | 52% | 51.95% | `scripts/check_floorplan.py` |
 | Outline (locked goal) | die <= 48,506 um2 | core 272.916 x 170.640 um, die 277.236 x 174.960 um (48,505 um2) | sign-off goals |
 | Signal layers M1 to M7, M8 and M9 power only | as stated | met | sign-off routing, floorplan check |
 | Hit throughput | 100% | 100% | bench workload |
 | Hit write latency | <= 9 cycles | 8 | bench workload |
-| Layer RC against extraction (requirement 4) | 500 worst paths and each layer within 5% | layers within 0.8%; **62 of 500 paths beyond 5% (largest +11.3%, mean +2.9%)** | `scripts/rc_correlation.py` |
-| Stage margins (requirement 5) | final slack no worse than each stage less its margin | met: losses 151.3, 103.3, 41.4 ps against margins 180, 140, 70 ps | `scripts/stage_margins.py` |
+| Layer RC against extraction (requirement 4) | 500 worst paths and each layer within 5% | **38 of 500 paths beyond 5% (largest +9.5%, mean +2.5%)**; 1.0 layout 62 | `scripts/rc_correlation.py` |
+| Stage margins (requirement 5) | final slack no worse than each stage less its margin | met on the full run of 1.0: losses 151.3, 103.3, 41.4 ps against 180, 140, 70 ps | `scripts/stage_margins.py` |
+| ECO change (own goals) | as planned | 64 cells added, 38 removed, 0 resized, 0 moved, 247 nets rerouted (at most 310) | sign-off frozen, goals |
+| Equivalence | ECO netlist equal to the patched RTL | proved against the patched synthesis and the patched RTL | sign-off equiv, rtl |
 | DRC, LVS, router | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.93% and 99.49%; 30 of 30 and 20 of 20 | sign-off coverage, mutants |
-| Own checks seen to fail | every check | 12 planted faults caught | sign-off faults |
-| Size | about 50,000 placed instances (plan) | **72,436 placed cells** (57,928 synthesized, 17,560 flops) | sign-off placement, size |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.93% and 99.50%; 30 of 30 and 20 of 20 | sign-off coverage, mutants |
+| Own checks seen to fail | every check | 12 planted faults caught on 1.0, and a moved start cell on ECO 1 | sign-off faults |
+| Size | about 50,000 placed instances (plan) | **72,462 placed cells** (58,190 synthesized, 17,560 flops) | sign-off placement, size |
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
 
-- Layer RC diagnosis (run R07): the gap between estimate and extraction sat on a few structures, which the
-  floorplan now removes: the rasterizer handshake stands in the middle of a compact bus, a 16 um port strip
-  holds the AXI port registers under their pins, the banks stand upside down with their read data towards the
-  staging pair, and far clock gate enables and test enables get a buffer beside their driver. This took the
-  count from 135 to between 38 and 67 on the layouts tried.
-- Every extraction of the flow now carries the kit's via resistance, which the technology LEF leaves out
-  (44% of the resistance), and the layer values were fitted again with it.
-- The macro enable rule is in the specification and the bench checks it at every macro's ports; the two
-  mutants that survived are caught. The victim counterexample of the pipeline model has a directed test.
-- Every own check is seen to fail on a planted fault in each whole sign-off (`runs/r06_own_checks_fail.rst`).
-- Hand-off views, their load check and the port budget check (`runs/r09_release.rst`).
+- ECO 1 brings the RTL to the specification (`eco/eco1`): each quad reads its tile's HiZ word once, as it
+  moves from S1 to S2; no HiZ macro is enabled while the core reset is held; and when the pseudo-LRU way is not
+  eligible the victim is the other way of its pair, then the other pair in its own bit's order. The patched
+  bench checks every HiZ enable against the specification's table and drives the victim order in twelve
+  directed cases; it fails on the 1.0 RTL on each of the three departures. The change was made on the routed
+  database of 1.0 and proved equal to the patched RTL.
+- The hand-off SPEF is extracted by OpenRCX with the kit's rules and via resistance, as sign-off extracts the
+  block, and the timing models are written from it (`tools/README.rst`).
+- Fault inputs that the project writes stand in `tests/cases/`; releases are named by commit.
 
 Open:
 
-- **Layer RC correlation** (`signoff/pending`): 62 of 500 paths beyond 5% on R08. On the failing paths global
-  routing lays wire 5 to 50% longer than the router, and long or bundled nets have an extracted capacitance
-  per micron up to 50% off their layers' mean, which one value per layer can't follow. Three attempts: stock
-  values, values fitted per layer, and the floorplan changes of R07 with via resistance. The block is not
-  signed off.
-- Size: 72,436 placed cells against the plan's 50,000 (locked ceiling 100,000). The plan counted 14,500 flops
+- **Layer RC correlation** (`signoff/pending`): 38 of 500 paths beyond 5% on the ECO 1 layout and 62 on the
+  1.0 layout. On the failing paths global routing lays wire 5 to 50% longer than the router, and long or
+  bundled nets have an extracted capacitance per micron up to 50% off their layers' mean, which one value
+  per layer can't follow. Three attempts: stock values, values fitted per layer, and the floorplan changes
+  of R07 with via resistance. The block is not signed off.
+- Size: 72,462 placed cells against the plan's 50,000 (locked ceiling 100,000). The plan counted 14,500 flops
   and the RTL holds 17,560, most of them tag state and the in-flight table.
-- The frozen RTL repeats the HiZ read in every cycle in which a quad waits in S1, and writes HiZ word 0 while
-  the core reset is held. The bench allows and counts both (ZROP specification, section Macro enables).
-  When the pseudo-LRU way is not eligible, the RTL takes the lowest eligible way where the specification asks
-  for the other way of the pair; this costs performance only.
+- The bench judges macro enables in reset from the second held edge on, as section Macro enables of the
+  specification now states; the first edge of a reset still sees banks and staging buffers take the accesses
+  of the cycle before. The exact edge of an S1 read behind a stall is not visible at the ports, and a line
+  made ineligible only by a quad of the in-flight table is driven by one older section alone.
 - RTL assertions can fire in the first cycle of a two-state run from a random start, before the reset acts.
   The bench, gate-level and mutant runs do not start that way.
-- The flow's own extractor gives 8.7% more capacitance than OpenRCX on the same layout; the hand-off SPEF
-  comes from the flow's extractor (`doc/integration.rst`).
+- The earliest rasterizer and AXI inputs keep 0.4 and 1.0 ps of their hold budget in the timing models at FF
+  (estimates on the macros' typical-only views).
 
-The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze).
+The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch.
 
 ## Documents
 
@@ -96,27 +101,38 @@ The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze).
 
 ## Building
 
-The project needs the installed `signoff` command, OpenROAD, KLayout, Verilator, Python 3 and the ASAP7
-platform of the flow scripts (`$FLOW_HOME`, `$PDK_ROOT`). Synthesis, place and route, simulation and
+The project needs the installed `signoff` command, OpenROAD, KLayout, Verilator, Python 3, `patch` and the
+ASAP7 platform of the flow scripts (`$FLOW_HOME`, `$PDK_ROOT`). Synthesis, place and route, simulation and
 equivalence run on the tools named in `tools/README.rst`, which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): reference model tests, the bench with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, and the floorplan and scan check |
-| `make layout` | RTL to routed GDS in `build/flow/final/` |
-| `make views` | Hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
-| `make views-check`, `make views-budgets` | Each view loaded once as integration reads it; timing models against the port budgets |
-| `make signoff` | From a clean build: layout, views, the whole sign-off, the project's own checks and the view checks. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
+| `make ci` | The test command (CI runs it through `.ci/run`, about 8 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants on the patched RTL, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, and the floorplan and scan check |
+| `make layout` | RTL to routed GDS of release 1.0 in `build/flow/final/` |
+| `make views` | Hand-off views of the 1.0 layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
+| `make eco1` | ECO 1: patched copies, synthesis of the patched RTL, the netlist change (`make eco1-patch`) and its layout on the 1.0 database in `build/eco1/layout/` |
+| `make eco1-views`, `make eco1-own-checks` | After `make eco1`: the hand-off views of the ECO 1 layout in `build/eco1/views/`, and the project's layout checks on it |
+| `make views-check`, `make views-budgets` (and `eco1-`) | Each view loaded once as integration reads it; timing models against the port budgets |
+| `make signoff` | From a clean build: layout, views, the whole sign-off of `zrop`, its own and view checks, then ECO 1, the sign-off of `zrop_eco1`, its own checks and views. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
 | `make model` | The two Murphi models (outside CI; needs the Debian package rumur) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that CI and release runs start empty.
 
 ## Hand-off
 
-The block goes to chip integration as the views of `make views` in `build/flow/views/`: GDS, LEF abstract,
+The block goes to chip integration as the views of the ECO 1 layout in `build/eco1/views/`: GDS, LEF abstract,
 netlist, Liberty and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The next
 block team takes the RTL, the constraints, the flow and technology scripts with their cell lists, margins and
-layer values, and the correlation and margin records (`doc/flow.rst`, runs R07 and R08).
+layer values, the ECO flow (`doc/flow.rst`, section Functional ECO), and the correlation and margin records
+(runs R07, R08 and R10).
+
+## Release 1.1
+
+Release 1.1 is commit @RELEASE_COMMIT@. @RELEASE_TEXT@
+
+| View | sha256 |
+|---|---|
+@RELEASE_HASHES@
 
 ## Release 1.0
 
