@@ -11,8 +11,22 @@ R09.
 
 The record run is a clean checkout of commit 30c428d built from an empty build folder with
 ``make signoff SIGNOFF_FLAGS=--record`` (78 minutes at 8 threads): the 1.0 layout and its
-sign-off, then the ECO, its sign-off as ``zrop_eco1``, its own layout checks and its views. The release run
-@RELEASE_LINE@
+sign-off, then the ECO, its sign-off as ``zrop_eco1``, its own layout checks and its views. The release run took
+a clean checkout of commit 4c2c81f (the same build inputs, with R10's ``runs/signoff.csv``) in the record
+run's build folder and ran ``make signoff SIGNOFF_FLAGS=--release`` (65 minutes). Nothing of the layouts was
+built again but the ECO's GDS, whose merge script had a newer date in the new checkout:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zrop: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       1 of 1 items passed, 248 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS zrop_eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The project's own checks and the view checks gave the same results as on the record run, and ``make`` ended
+with an error on the layer RC correlation of both layouts alone.
 
 Change
 ------

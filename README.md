@@ -128,11 +128,26 @@ layer values, the ECO flow (`doc/flow.rst`, section Functional ECO), and the cor
 
 ## Release 1.1
 
-Release 1.1 is commit @RELEASE_COMMIT@. @RELEASE_TEXT@
+Release 1.1 is the commit that holds this section; its build inputs are those of commit 4c2c81f, which the
+release run built. That run (`runs/r10_eco1.rst`) took a clean checkout of 4c2c81f in the build folder of the
+record run R10 and ran `make signoff SIGNOFF_FLAGS=--release`: SIGNOFF PASS under the release bars for `zrop`
+(30 passed, record 17 of 17) and for `zrop_eco1` (31 passed, locked limits compared, record 17 of 17), every
+own check passing on both layouts but the layer RC correlation, so the block is released **not signed off**,
+with `rc_correlation` open in `signoff/pending`. The hand-off views are those of the ECO 1 layout in
+`build/eco1/views/` (sha256 from the release run; all but the GDS, whose stream carries its write time, equal
+those of the record run):
 
 | View | sha256 |
 |---|---|
-@RELEASE_HASHES@
+| `zrop.gds` | `fcd01a65a20c3b9020c22ab40a6c1460dbd945acdd8a6d18c97274f4816ed47d` |
+| `zrop.lef` | `6ceb5beebd848d97f504a55129d090221220d672ce4c0638941a4e131bb153a2` |
+| `zrop.v` | `8a9ca5300c295370bb8a7f129d3b5b3a14a345c0464789a7f684880137193383` |
+| `zrop_ss.lib` | `a262e3cab73164871196a57b1faa94b82078bb35869bbd255807839c9bd11f3d` |
+| `zrop_tt.lib` | `59d891f450c227ffaba9ada722806afc6824a09240a7f1c394233e552c69077c` |
+| `zrop_ff.lib` | `9965daa138753f911ecfee5ffc41810c99a231d2a8e908891d73d8c40bc8fedc` |
+| `zrop_ss.spef`, `_tt`, `_ff` | `663e9e9144b80e2a3ed5323c3c1ee2398cf4f5faa0a8dd2892aeb5a7dc6f94f8` |
+| `zrop_func.sdc` | `641b672eac3f06a2d3f82862d36e42a1059f7c511573e1558bdfd6fb84ce2f73` |
+| `zrop_shift.sdc` | `325b5a3b982812a857a98dbcc7132ce671415015b3fd21bcb80bc631f3b9bae0` |
 
 ## Release 1.0
 
