@@ -26,7 +26,8 @@ set_keep_hierarchy -all -across
 set_layout_estimate -figures {derate 0.05}
 
 read_rtl -top zrop {*}$sources
-read_sdc -read_dir /opt/signoff $sdc
+# A derived level's constraints source the block's from the folder above their own.
+read_sdc -read_dir /opt/signoff -read_dir [file normalize [file join [file dirname $sdc] ..]] $sdc
 
 # SYNTHESIS
 synthesize -effort high -stages $out/stages

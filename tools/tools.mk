@@ -45,12 +45,12 @@ $(TECH_DIR)/tech.tcl $(TECH_DIR)/tech.mk &: $(TECH_DIR)/inputs.sha256
 
 # SYNTHESIS
 SYNTH_DIR := build/synth
-SYNTH_SDC := constraints/zrop_func.sdc
-SYNTH_LAYER_RC := flow/layer_rc.tcl
+SYNTH_SDC ?= constraints/zrop_func.sdc
+SYNTH_LAYER_RC ?= flow/layer_rc.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
 
 $(SYNTH_DIR)/inputs.sha256: $(TECH_DIR)/tech.tcl FORCE
-	$(call content_stamp,$(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl $(SYNTH_LAYER_RC) $(TECH_DIR)/tech.tcl,$(SYNTH_VERSION) $(RTL_FILES))
+	$(call content_stamp,$(RTL_FILES) $(sort $(wildcard constraints/*.sdc) $(SYNTH_SDC)) tools/synth.tcl $(SYNTH_LAYER_RC) $(TECH_DIR)/tech.tcl,$(SYNTH_VERSION) $(RTL_FILES))
 
 $(SYNTH_DIR)/zrop.v: $(SYNTH_DIR)/inputs.sha256
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/run.json
@@ -111,17 +111,19 @@ SCAN_SHIFT_SIM := $(CHECK_SIM) --top scan_shift_tb -nospecify
 XCHECK_NETLIST ?=
 SCAN_NETLIST ?= build/flow/zrop.v
 SCAN_CHAINS ?= build/flow/scan_chains.json
+CHECKS_DIR ?= build/checks
 
 .PHONY: reset-xcheck scan-shift
 reset-xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --simulator "$(RESET_XCHECK_SIM)" --rtl $(RTL_FILES)
+	$(PYTHON) scripts/reset_xcheck.py --simulator "$(RESET_XCHECK_SIM)" --rtl $(RTL_FILES) --work $(CHECKS_DIR)/reset_xcheck
 ifneq ($(XCHECK_NETLIST),)
 	$(PYTHON) scripts/reset_xcheck.py --simulator "$(RESET_XCHECK_NETLIST_SIM)" --netlist $(XCHECK_NETLIST) \
-	  --work build/checks/reset_xcheck_netlist
+	  --work $(CHECKS_DIR)/reset_xcheck_netlist
 endif
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)" --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)" --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --work $(CHECKS_DIR)/scan_shift
 
 # The top Makefile keeps its own default target, wherever it includes this file.
 .DEFAULT_GOAL := $(tools_default_goal)
