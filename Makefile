@@ -5,21 +5,24 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/zrop.toml
+# A derived level's sign-off folders carry its name in front.
+SIGNOFF_PREFIX ?=
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include model/model.mk
 -include eco/eco1/eco1.mk
+-include flow/zrop_1100/level.mk
 
 # FUNCTION
 # The bench and its mutants run as the sign-off command judges them.
 .PHONY: bench mutants
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(SIGNOFF_PREFIX)bench
 
 mutants:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(SIGNOFF_PREFIX)mutants
 
 # REFERENCE MODEL
 .PHONY: model-test
@@ -29,16 +32,16 @@ model-test:
 # CONTINUOUS INTEGRATION
 # Function first, the patched RTL of ECO 1 with its own bench too, then the flow through global
 # placement, its equivalence with the RTL, the early sign-off of the placed DEF and the floorplan and
-# scan rules.
+# scan rules. The 1.1 GHz grade then runs its bench at its own period and the same flow steps.
 .PHONY: ci early equivalence-ci
-ci: model-test mutants eco1-mutants flow-ci equivalence-ci early
+ci: model-test mutants eco1-mutants flow-ci equivalence-ci early zrop_1100-ci
 
 # The stitched netlist of the flow's last CI stage is proved equal to the RTL.
 equivalence-ci: $(FLOW_DIR)/8_scan_stitch.odb
 	$(MAKE) equivalence EQ_NETLIST=$(FLOW_DIR)/8_scan_stitch.v
 
 early: $(FLOW_DIR)/8_scan_stitch.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/$(SIGNOFF_PREFIX)early
 
 # SIGN-OFF
 # Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the project's own
@@ -47,7 +50,7 @@ FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
 .PHONY: signoff own-checks
-signoff: layout views eco1
+signoff: layout views eco1 zrop_1100-layout zrop_1100-views
 	status=0; \
 	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
@@ -55,6 +58,9 @@ signoff: layout views eco1
 	  $(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-views eco1-views-check eco1-views-budgets || status=1; \
+	  $(SIGNOFF) run $(ZROP_1100_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_1100 || status=1; \
+	  $(MAKE) --no-print-directory zrop_1100-own-checks || status=1; \
+	  $(MAKE) --no-print-directory zrop_1100-views-check zrop_1100-views-budgets || status=1; \
 	  exit $$status
 
 own-checks: layout

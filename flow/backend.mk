@@ -146,7 +146,7 @@ LAYOUT_CHECKS := $(FLOW_DIR)/reports/clock_figures.txt $(FLOW_DIR)/reports/slvt_
 
 $(FLOW_DIR)/reports/clock_figures.txt: scripts/clock_figures.tcl $(FLOW_DIR)/stamps/15_final | $(FINAL_DIR)/$(FLOW_DESIGN).spef
 	CLOCK_DB=$(FLOW_DIR)/15_final.odb CLOCK_SPEF=$(FINAL_DIR)/$(FLOW_DESIGN).spef CLOCK_REPORT=$@.part \
-	  FLOW_TECH=$(FLOW_TECH) FLOW_SDC=$(FLOW_SDC) $(PNR) scripts/clock_figures.tcl > $(FLOW_DIR)/logs/clock_figures.log 2>&1 \
+	  FLOW_TECH=$(FLOW_TECH) FLOW_SDC=$(FLOW_SDC) FLOW_OVERLAY=$(FLOW_OVERLAY) $(PNR) scripts/clock_figures.tcl > $(FLOW_DIR)/logs/clock_figures.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/clock_figures.log; exit 1; }
 	mv $@.part $@
 
@@ -155,14 +155,16 @@ $(FLOW_DIR)/reports/slvt_share.txt: scripts/slvt_share.py $(FLOW_DIR)/stamps/15_
 	mv $@.part $@
 
 $(FLOW_DIR)/reports/rc_correlation.txt: scripts/rc_correlation.py scripts/rc_correlation.tcl $(FLOW_DIR)/stamps/15_final \
-  flow/settings.tcl flow/backend.tcl flow/layer_rc.tcl | $(FINAL_DIR)/$(FLOW_DESIGN).def
+  flow/settings.tcl flow/backend.tcl flow/layer_rc.tcl $(FLOW_OVERLAY) $(FLOW_LAYER_RC) | $(FINAL_DIR)/$(FLOW_DESIGN).def
 	$(PYTHON) scripts/rc_correlation.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
-	  --settings flow/settings.tcl --openroad "$(OPENROAD) -exit -no_splash" --pnr "$(PNR)" \
-	  --work $(FLOW_DIR)/rc_correlation --report $@.part
+	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) \
+	  --openroad "$(OPENROAD) -exit -no_splash" --pnr "$(PNR)" --work $(FLOW_DIR)/rc_correlation --report $@.part
 	mv $@.part $@
 
-$(FLOW_DIR)/reports/stage_margins.txt: scripts/stage_margins.py flow/settings.tcl flow/backend.tcl $(FLOW_DIR)/stamps/15_final
-	$(PYTHON) scripts/stage_margins.py --reports $(FLOW_DIR)/reports --settings flow/settings.tcl flow/backend.tcl --report $@.part
+$(FLOW_DIR)/reports/stage_margins.txt: scripts/stage_margins.py flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
+  $(FLOW_DIR)/stamps/15_final
+	$(PYTHON) scripts/stage_margins.py --reports $(FLOW_DIR)/reports --settings flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
+	  --report $@.part
 	mv $@.part $@
 
 # ECO

@@ -108,3 +108,6 @@ proc report_stage_summary {stage} {
   close $report
   puts [exec cat $::build/reports/$stage.txt]
 }
+
+# A derived level's settings win over the block's here too.
+source $flow_dir/overlay.tcl

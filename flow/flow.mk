@@ -9,12 +9,17 @@ FLOW_SDC ?= constraints/zrop_func.sdc
 FLOW_TECH ?= $(TECH_DIR)/tech.tcl
 FLOW_RTL ?= rtl
 OPENROAD ?= openroad
+# A derived level's overlay of the flow settings, and its layer values where it has its own; none
+# for the block itself.
+FLOW_OVERLAY ?=
+FLOW_LAYER_RC ?=
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place
 FLOW_TECH_DIR = $(patsubst %/,%,$(dir $(FLOW_TECH)))
-FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/checks.tcl flow/layer_rc.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
+FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/overlay.tcl $(FLOW_OVERLAY) $(FLOW_LAYER_RC) flow/checks.tcl flow/layer_rc.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) /opt/signoff/sdc.tcl
-FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) FLOW_TECH=$(FLOW_TECH) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RTL=$(FLOW_RTL)
+FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) FLOW_TECH=$(FLOW_TECH) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RTL=$(FLOW_RTL) \
+  FLOW_OVERLAY=$(FLOW_OVERLAY)
 
 flow_inputs.1_floorplan := $(FLOW_NETLIST)
 flow_inputs.3_pins := flow/pins.py
@@ -62,7 +67,7 @@ $(FLOW_DIR)/$(FLOW_DESIGN).png: $(FLOW_DIR)/stamps/picture | $(FLOW_DIR)/10_deta
 # CHECKS
 # The floorplan and scan check holds a placed DEF of the run to the targets and the flow's settings.
 flow_check = $(PYTHON) scripts/check_floorplan.py $(2) --def $(1) --start-def $(FLOW_DIR)/6_scan_swap.def \
-  --chains $(FLOW_DIR)/scan_chains.json --settings flow/settings.tcl --tech $(FLOW_TECH) \
+  --chains $(FLOW_DIR)/scan_chains.json --settings flow/settings.tcl $(FLOW_OVERLAY) --tech $(FLOW_TECH) \
   --layers $(FLOW_TECH_DIR)/layers.tcl --rtl $(FLOW_RTL)
 
 .PHONY: flow flow-ci flow-check flow-picture flow-estimates flow-utilization $(addprefix flow-,$(FLOW_STAGES))

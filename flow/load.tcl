@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/overlay.tcl
 source $flow_dir/checks.tcl
 source $::env(FLOW_TECH)
 set tech_dir [file dirname $::env(FLOW_TECH)]

@@ -34,12 +34,14 @@ class Report:
         return condition
 
 
-def read_settings(path):
+def read_settings(paths):
+    """'set NAME VALUE' lines of the settings files, a later file overriding an earlier one."""
     settings = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        for line in pathlib.Path(path).read_text().splitlines():
+            match = re.match(r"set (\w+) (\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
     return settings
 
 
@@ -388,7 +390,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--start-def", required=True, help="DEF of the scan-inserted netlist before placement")
     parser.add_argument("--chains", required=True, help="scan chain file of the flow")
-    parser.add_argument("--settings", required=True, help="the flow's settings")
+    parser.add_argument("--settings", nargs="+", required=True, help="the flow's settings, then a level's overlay")
     parser.add_argument("--tech", required=True, help="technology set-up (Tcl)")
     parser.add_argument("--layers", required=True, help="routing layers that the flow sets")
     parser.add_argument("--rtl", required=True, help="RTL folder, for the synchronizer instances")

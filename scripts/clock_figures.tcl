@@ -1,13 +1,14 @@
 set clock_name clk
 set insertion_limit 350.0       ;# ps
 set skew_limit 80.0             ;# ps
-set port_register_limit 50.0    ;# ps from the mean arrival
 
 # Held constant in functional operation or asynchronous, so their registers are no port registers.
 set quiet_ports {scan_en test_mode rst_n rst_ring_n}
 
 set script_dir [file dirname [file normalize [info script]]]
 source $script_dir/../flow/settings.tcl
+set flow_dir [file join $script_dir .. flow]
+source $flow_dir/overlay.tcl
 source $::env(FLOW_TECH)
 
 # DESIGN AT SS
@@ -22,6 +23,9 @@ read_db $::env(CLOCK_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Port registers stay within 5% of the period of the mean arrival.
+set port_register_limit [expr {0.05 * [get_property [get_clocks $clock_name] period]}]
 source [file join $script_dir .. flow $layer_rc_file]
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   read_spef $::env(CLOCK_SPEF)
@@ -79,7 +83,7 @@ foreach channel [list stdout $report] {
   puts $channel [format "mean arrival       %8.1f ps" $mean]
   puts $channel [format "insertion delay    %8.1f ps (limit %.0f)" $latest $insertion_limit]
   puts $channel [format "skew               %8.1f ps (limit %.0f)" [expr {$latest - $earliest}] $skew_limit]
-  puts $channel [format "port registers     %8d, furthest %.1f ps from the mean (limit %.0f)" $port_count $port_offset $port_register_limit]
+  puts $channel [format "port registers     %8d, furthest %.1f ps from the mean (limit %.1f)" $port_count $port_offset $port_register_limit]
 }
 close $report
 
