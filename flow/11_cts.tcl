@@ -235,7 +235,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -few_cells
-repair_timing -hold -hold_margin $backend_hold_margin -hold_missed_only -max_utilization $max_utilization
+repair_hold $cts_setup_margin -placement -hold_margin $backend_hold_margin -hold_missed_only \
+  -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose
 

@@ -21,7 +21,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -few_cells
-repair_timing -hold -hold_margin $route_hold_margin -hold_missed_only -max_utilization $max_utilization
+repair_hold $route_setup_margin -global_routing -hold_margin $route_hold_margin -hold_missed_only \
+  -max_utilization $max_utilization
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
 

@@ -64,7 +64,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_hold $setup_margin -placement -hold_margin $hold_margin -max_utilization $max_utilization
 
 global_connect
 save_stage 9_repair

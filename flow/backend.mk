@@ -155,7 +155,7 @@ $(FLOW_DIR)/reports/slvt_share.txt: scripts/slvt_share.py $(FLOW_DIR)/stamps/15_
 	mv $@.part $@
 
 $(FLOW_DIR)/reports/rc_correlation.txt: scripts/rc_correlation.py scripts/rc_correlation.tcl $(FLOW_DIR)/stamps/15_final \
-  flow/settings.tcl flow/backend.tcl flow/layer_rc.tcl $(FLOW_OVERLAY) $(FLOW_LAYER_RC) | $(FINAL_DIR)/$(FLOW_DESIGN).def
+  flow/settings.tcl flow/backend.tcl flow/layer_rc.tcl $(FLOW_OVERLAY) $(FLOW_OVERLAY_FILES) | $(FINAL_DIR)/$(FLOW_DESIGN).def
 	$(PYTHON) scripts/rc_correlation.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
 	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) \
 	  --openroad "$(OPENROAD) -exit -no_splash" --pnr "$(PNR)" --work $(FLOW_DIR)/rc_correlation --report $@.part

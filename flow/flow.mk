@@ -9,14 +9,14 @@ FLOW_SDC ?= constraints/zrop_func.sdc
 FLOW_TECH ?= $(TECH_DIR)/tech.tcl
 FLOW_RTL ?= rtl
 OPENROAD ?= openroad
-# A derived level's overlay of the flow settings, and its layer values where it has its own; none
-# for the block itself.
+# A derived level's overlay of the flow settings, and the files that the overlay sources; none for
+# the block itself.
 FLOW_OVERLAY ?=
-FLOW_LAYER_RC ?=
+FLOW_OVERLAY_FILES ?=
 
 FLOW_STAGES := 1_floorplan 2_macros 3_pins 4_taps 5_pdn 6_scan_swap 7_global_place 8_scan_stitch 9_repair 10_detail_place
 FLOW_TECH_DIR = $(patsubst %/,%,$(dir $(FLOW_TECH)))
-FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/overlay.tcl $(FLOW_OVERLAY) $(FLOW_LAYER_RC) flow/checks.tcl flow/layer_rc.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
+FLOW_COMMON = flow/load.tcl flow/settings.tcl flow/overlay.tcl $(FLOW_OVERLAY) $(FLOW_OVERLAY_FILES) flow/checks.tcl flow/layer_rc.tcl $(FLOW_TECH) $(FLOW_TECH_DIR)/tracks.tcl $(FLOW_TECH_DIR)/layers.tcl
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard $(dir $(FLOW_SDC))*.sdc)) /opt/signoff/sdc.tcl
 FLOW_ENV := FLOW_BUILD=$(FLOW_DIR) FLOW_TECH=$(FLOW_TECH) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) FLOW_RTL=$(FLOW_RTL) \
   FLOW_OVERLAY=$(FLOW_OVERLAY)

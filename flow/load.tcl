@@ -1,4 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
+
+# HOLD REPAIR
+# Stages repair hold through this procedure, which a level's overlay may replace with one that also
+# uses the stage's setup margin and parasitics estimate.
+proc repair_hold {setup_margin estimate args} {
+  repair_timing -hold {*}$args
+}
+
 source $flow_dir/settings.tcl
 source $flow_dir/overlay.tcl
 source $flow_dir/checks.tcl

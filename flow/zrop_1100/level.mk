@@ -10,11 +10,12 @@ ZROP_1100_SDC := constraints/zrop_1100/zrop_func.sdc
 ZROP_1100_CONSTRAINTS := $(sort $(wildcard constraints/zrop_1100/*.sdc)) constraints/zrop_shared.sdc constraints/zrop_shift.sdc \
   /opt/signoff/sdc.tcl
 ZROP_1100_OVERLAY := flow/zrop_1100/settings.tcl
+ZROP_1100_OVERLAY_FILES := $(filter-out $(ZROP_1100_OVERLAY),$(sort $(wildcard flow/zrop_1100/*.tcl)))
 ZROP_1100_LAYER_RC := $(wildcard flow/zrop_1100/layer_rc.tcl)
 
 zrop_1100_vars = FLOW_DIR=$(ZROP_1100_DIR)/flow FLOW_NETLIST=$(ZROP_1100_DIR)/synth/zrop.v FLOW_SDC=$(ZROP_1100_SDC) \
   FLOW_CONSTRAINTS="$(ZROP_1100_CONSTRAINTS)" FLOW_RTL=$(ECO1_DIR)/rtl FLOW_OVERLAY=$(ZROP_1100_OVERLAY) \
-  FLOW_LAYER_RC=$(ZROP_1100_LAYER_RC) SYNTH_DIR=$(ZROP_1100_DIR)/synth SYNTH_SDC=$(ZROP_1100_SDC) \
+  FLOW_OVERLAY_FILES="$(ZROP_1100_OVERLAY_FILES)" SYNTH_DIR=$(ZROP_1100_DIR)/synth SYNTH_SDC=$(ZROP_1100_SDC) \
   SYNTH_LAYER_RC=$(or $(ZROP_1100_LAYER_RC),flow/layer_rc.tcl) RTL_FILES="$(ECO1_RTL_FILES)" EQ_DIR=$(ZROP_1100_DIR)/eq \
   SCAN_CHAINS=$(ZROP_1100_DIR)/flow/scan_chains.json CHECKS_DIR=$(ZROP_1100_DIR)/checks \
   SIGNOFF_CONFIG=$(ZROP_1100_CONFIG) SIGNOFF_PREFIX=zrop_1100_

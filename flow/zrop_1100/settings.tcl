@@ -1,5 +1,14 @@
 # REPAIR
-# Stage margins of the 1.1 GHz grade, set from its own runs.
+# Stage margins of the 1.1 GHz grade, from its own runs. With the block's margins the trial run lost
+# at most 113.8, 82.9 and 30.0 ps from placement, the clock tree and global routing to the final
+# layout. Margins cut to those losses plus 10 ps left repair short at the clock gate enables, which
+# then lost 168.3 and 97.4 ps, and the final slack fell from 47.5 to 14.2 ps. The block's margins
+# stay, which this level's runs meet with 40 to 66 ps to spare.
 set setup_margin 180.0
 set cts_setup_margin 140.0
 set route_setup_margin 70.0
+
+# Delay cells on a macro pin's net cost every path into the pin, so hold repair puts them on the
+# short branches of macro inputs within this much of a stage's setup margin.
+set macro_hold_room 100.0       ;# ps at SS, about one HB1xp67 with its wire
+source [file join [file dirname [info script]] hold_repair.tcl]
