@@ -37,3 +37,20 @@ zrop_1100-%: $(ZROP_1100_DIR)/design.json FORCE
 # equivalence with the patched RTL and the early sign-off of the placed DEF.
 .PHONY: zrop_1100-ci
 zrop_1100-ci: zrop_1100-bench zrop_1100-flow-ci zrop_1100-equivalence-ci zrop_1100-early
+
+# MACRO INPUTS OF RELEASE 1.1
+# Macro inputs of the ECO 1 layout whose setup slack at 1.0 GHz, on its OpenRCX view, is less than
+# the 92 ps that the period loses, each with its path through the hold delay on the pin's net.
+ZROP_1100_MACRO_DIR := $(ZROP_1100_DIR)/macro_inputs
+
+.PHONY: zrop_1100-macro-inputs
+zrop_1100-macro-inputs: eco1
+	$(MAKE) --no-print-directory $(ECO1_VIEWS_BUILD)/views/rc/$(FLOW_DESIGN).spef
+	@mkdir -p $(ZROP_1100_MACRO_DIR)
+	FLOW_TECH=$(FLOW_TECH) FLOW_SDC=$(FLOW_SDC) MACRO_DB=$(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).odb \
+	  MACRO_SPEF=$(ECO1_VIEWS_BUILD)/views/rc/$(FLOW_DESIGN).spef MACRO_THRESHOLD=92 MACRO_OUT=$(ZROP_1100_MACRO_DIR) \
+	  $(PNR) scripts/macro_inputs.tcl > $(ZROP_1100_MACRO_DIR)/macro_inputs.log 2>&1 \
+	  || { tail -20 $(ZROP_1100_MACRO_DIR)/macro_inputs.log; exit 1; }
+	$(PYTHON) scripts/macro_inputs.py --records $(ZROP_1100_MACRO_DIR)/records.tsv --paths $(ZROP_1100_MACRO_DIR)/paths.rpt \
+	  --table $(ZROP_1100_MACRO_DIR)/macro_inputs.tsv --report $(ZROP_1100_MACRO_DIR)/macro_inputs.txt --hold-margin 12
+	head -8 $(ZROP_1100_MACRO_DIR)/macro_inputs.txt
