@@ -52,6 +52,9 @@ $(FINAL_DIR)/$(FLOW_DESIGN).png: $(FLOW_DIR)/stamps/final_picture | $(FINAL_DIR)
 # set_driving_cell. The kit has one set of extraction rules, so the parasitics of every corner are
 # copies of one extraction.
 FLOW_SDC_DIR = $(dir $(FLOW_SDC))
+# The copies without set_driving_cell keep their places under constraints/, since a level's SDC sources
+# the block's from the folder above its own.
+VIEW_SDC_COPIES = $(patsubst constraints/%,%,$(filter constraints/%.sdc,$(FLOW_CONSTRAINTS)))
 
 view_files = $(addprefix $(view_dir.$(1))/$(FLOW_DESIGN),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) \
   $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
@@ -65,9 +68,9 @@ $(view_dir.$(1))/inputs.sha256: $(view_layout.$(1)) $(FLOW_TECH) FORCE
 	$$(call content_stamp,flow/16_views.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(view_layout.$(1)),$$(PNR) $$(OPENROAD))
 	@mkdir -p $(view_dir.$(1))/logs
 
-$(view_dir.$(1))/sdc/%.sdc: $(view_dir.$(1))/inputs.sha256 | $(FLOW_SDC_DIR)%.sdc
+$(view_dir.$(1))/sdc/%.sdc: $(view_dir.$(1))/inputs.sha256 | constraints/%.sdc
 	@mkdir -p $$(dir $$@)
-	sed '/set_driving_cell/d' $(FLOW_SDC_DIR)$$*.sdc > $$@
+	sed '/set_driving_cell/d' constraints/$$*.sdc > $$@
 
 $(view_dir.$(1))/$(FLOW_DESIGN).lef $(view_dir.$(1))/$(FLOW_DESIGN).v &: $(view_dir.$(1))/inputs.sha256 | $(view_db.$(1))
 	$$(call view_session,$(1),VIEW=abstract $$(PNR),abstract)
@@ -80,8 +83,8 @@ $(view_dir.$(1))/$(FLOW_DESIGN)_%.spef: $(view_dir.$(1))/rc/$(FLOW_DESIGN).spef
 	cp $$< $$@
 
 $(view_dir.$(1))/$(FLOW_DESIGN)_%.lib: $(view_dir.$(1))/inputs.sha256 $(view_dir.$(1))/$(FLOW_DESIGN)_%.spef \
-  $(patsubst $(FLOW_SDC_DIR)%,$(view_dir.$(1))/sdc/%,$(wildcard $(FLOW_SDC_DIR)*.sdc)) | $(view_db.$(1))
-	$$(call view_session,$(1),VIEW=liberty VIEW_CORNER=$$* VIEW_SDC=$(view_dir.$(1))/sdc/$(notdir $(FLOW_SDC)) $$(PNR),$$*)
+  $(addprefix $(view_dir.$(1))/sdc/,$(VIEW_SDC_COPIES)) | $(view_db.$(1))
+	$$(call view_session,$(1),VIEW=liberty VIEW_CORNER=$$* VIEW_SDC=$(view_dir.$(1))/sdc/$(patsubst constraints/%,%,$(FLOW_SDC)) $$(PNR),$$*)
 
 $(view_dir.$(1))/$(FLOW_DESIGN)_%.sdc: $(view_dir.$(1))/inputs.sha256 $(VIEW_CORNERS:%=$(view_dir.$(1))/$(FLOW_DESIGN)_%.spef) \
   | $(view_db.$(1))
@@ -166,6 +169,15 @@ $(FLOW_DIR)/reports/stage_margins.txt: scripts/stage_margins.py flow/settings.tc
 	$(PYTHON) scripts/stage_margins.py --reports $(FLOW_DIR)/reports --settings flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
 	  --report $@.part
 	mv $@.part $@
+
+# The comparison alone, on the extraction that the check keeps in its work folder, with the estimate
+# made again from the present layer values. RC_JUDGE may name the half or the layers that decide.
+.PHONY: rc-correlation-again
+rc-correlation-again:
+	$(PYTHON) scripts/rc_correlation.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
+	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --openroad "$(OPENROAD) -exit -no_splash" \
+	  --pnr "$(PNR)" --work $(FLOW_DIR)/rc_correlation --report $(FLOW_DIR)/reports/rc_correlation_again.txt \
+	  --skip extract extracted $(RC_JUDGE)
 
 # ECO
 # A round of repair on the final routed database for the misses that remain; it writes a layout of

@@ -10,6 +10,7 @@ import re
 import shlex
 import subprocess
 import sys
+import textwrap
 
 import numpy as np
 
@@ -22,21 +23,26 @@ SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_correlatio
 
 def run(command, step, args, log):
     env = dict(os.environ, RC_STEP=step, RC_WORK=args.work, RC_DEF=args.def_file, RC_SETTINGS=args.settings,
-               FLOW_TECH=args.tech, FLOW_SDC=args.sdc)
+               FLOW_TECH=args.tech, FLOW_SDC=args.sdc, FLOW_OVERLAY=os.path.abspath(args.overlay) if args.overlay else "")
     with open(os.path.join(args.work, log), "w") as output:
         result = subprocess.run(shlex.split(command) + [SCRIPT], env=env, stdout=output, stderr=subprocess.STDOUT)
     if result.returncode != 0:
         sys.exit(f"the {step} step failed, see {args.work}/{log}")
 
 
-def layer_rc_file(settings):
-    """The flow's file of set_layer_rc lines, which its settings name in the flow folder."""
-    with open(settings) as text:
-        for line in text:
-            found = re.match(r"\s*set\s+layer_rc_file\s+(\S+)", line)
-            if found:
-                return os.path.join(os.path.dirname(os.path.abspath(settings)), expand(found.group(1)))
-    sys.exit(f"{settings} sets no layer_rc_file")
+def layer_rc_file(settings, overlay=None):
+    """The flow's file of set_layer_rc lines, which its settings name in the flow folder. A derived
+    level's overlay may name another, also in the flow folder."""
+    found = None
+    for path in [settings] + ([overlay] if overlay else []):
+        with open(path) as text:
+            for line in text:
+                setting = re.match(r"\s*set\s+layer_rc_file\s+(\S+)", line)
+                if setting:
+                    found = setting.group(1)
+    if found is None:
+        sys.exit(f"{settings} sets no layer_rc_file")
+    return os.path.join(os.path.dirname(os.path.abspath(settings)), expand(found))
 
 
 def expand(path):
@@ -44,8 +50,8 @@ def expand(path):
 
 
 def layer_values(layer_rc, values=None):
-    """{layer: (ohm per um, fF per um)} from the flow's set_layer_rc lines, which are in kohm and fF,
-    following the files that it sources."""
+    """{layer: (ohm per um, fF per um)} and {via: (ohm, 0)} from the flow's set_layer_rc lines, which
+    are in kohm and fF, following the files that it sources."""
     values = {} if values is None else values
     with open(layer_rc) as text:
         for line in text:
@@ -55,6 +61,9 @@ def layer_values(layer_rc, values=None):
             found = re.match(r"\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", line)
             if found:
                 values[found.group(1)] = (1e3 * float(found.group(2)), float(found.group(3)))
+            via = re.match(r"\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)", line)
+            if via:
+                values[via.group(1)] = (1e3 * float(via.group(2)), 0.0)
     if not values:
         sys.exit(f"{layer_rc} sets no layer values")
     return values
@@ -144,21 +153,43 @@ def spef_totals(spef):
     return capacitance, resistance
 
 
-def layer_capacitance(spef, skipped, flow_values):
-    """Extracted capacitance and wire length per layer, over the nets not in skipped, from a SPEF with
-    node coordinates and one resistor for each segment. A segment's layer follows from its direction
-    and its resistance per length, nearest to the flow's value of a layer of that direction (odd
-    layers run vertically); resistors far from every layer's value join a pin to its wire. Each node's capacitance, ground and coupling, goes to the segments that
-    meet at it, by their length. Returns the two counters and the capacitance that no segment took."""
+def spef_capacitance(spef):
+    """{net: wire capacitance in fF} from the *D_NET lines of a SPEF."""
+    names = {}
+    capacitance = {}
+    scale = None
+    with open(spef) as text:
+        for line in text:
+            if not line.startswith("*"):
+                continue
+            words = line.split()
+            if words[0] == "*C_UNIT":
+                scale = float(words[1]) * {"FF": 1.0, "PF": 1e3}[words[2].upper()]
+            elif words[0] == "*D_NET":
+                capacitance[names.get(words[1], words[1]).replace("\\", "")] = float(words[2]) * scale
+            elif len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1]
+    if scale is None or not capacitance:
+        sys.exit(f"{spef}: no units or no nets")
+    return capacitance
+
+
+def layer_capacitance(spef, ohms_per_um):
+    """Extracted capacitance and wire length of each net by layer, from a SPEF with node coordinates
+    and one resistor for each segment. A segment's layer follows from its direction and its resistance
+    per length, nearest to that of a layer of that direction in ohms_per_um (odd layers run
+    vertically); resistors far from every layer's value join a pin to its wire. Each node's
+    capacitance, ground and coupling, goes to the segments that meet at it, by their length. Returns
+    {net: {layer: fF}}, {net: {layer: um}} and {net: fF that no segment took}."""
     names, scale = {}, {}
-    capacitance, length = collections.Counter(), collections.Counter()
-    unplaced = 0.0
+    capacitance = collections.defaultdict(collections.Counter)
+    length = collections.defaultdict(collections.Counter)
+    unplaced = collections.Counter()
     net, section = None, None
     places, nodes, resistors = {}, collections.Counter(), []
 
     def share_out():
-        nonlocal unplaced
-        if net is None or net in skipped:
+        if net is None:
             return
         meeting = collections.defaultdict(list)
         for first, second, ohms in resistors:
@@ -169,21 +200,21 @@ def layer_capacitance(spef, skipped, flow_values):
             if span < SEGMENT_LEAST_UM:
                 continue
             vertical = abs(y1 - y0) > abs(x1 - x0)
-            distance, layer = min((abs(math.log(ohms / span / values[0])), name) for name, values in flow_values.items()
-                                  if re.fullmatch(r"M\d", name) and (int(name[1:]) % 2 == 1) == vertical and values[0] > 0)
+            distance, layer = min((abs(math.log(ohms / span / value)), name) for name, value in ohms_per_um.items()
+                                  if re.fullmatch(r"M\d", name) and (int(name[1:]) % 2 == 1) == vertical and value > 0)
             if distance > SEGMENT_LEAST_MATCH:
                 continue
-            length[layer] += span
+            length[net][layer] += span
             meeting[first].append((layer, span))
             meeting[second].append((layer, span))
         for node, value in nodes.items():
             segments = meeting.get(node)
             if not segments:
-                unplaced += value
+                unplaced[net] += value
                 continue
             total = sum(span for _, span in segments)
             for layer, span in segments:
-                capacitance[layer] += value * span / total
+                capacitance[net][layer] += value * span / total
 
     with open(spef) as text:
         for line in text:
@@ -331,11 +362,14 @@ def main():
     parser.add_argument("--tech", required=True, help="technology set-up's Tcl file")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--settings", required=True, help="the flow's settings, which name its layer values")
+    parser.add_argument("--overlay", help="a derived level's settings, which override those of --settings")
     parser.add_argument("--openroad", required=True, help="command that runs OpenROAD, for OpenRCX")
     parser.add_argument("--pnr", required=True, help="command that runs the flow's timer and estimates")
     parser.add_argument("--work", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--skip", nargs="*", default=[], help="steps whose results in the work folder are kept")
+    parser.add_argument("--judge", nargs="+", default=["paths", "layers"],
+                        help="what a miss fails the check on: paths, layers, or single layers such as M4; all is reported")
     args = parser.parse_args()
     os.makedirs(args.work, exist_ok=True)
 
@@ -365,80 +399,143 @@ def main():
         lines.append(f"  {error:+6.2f} %  {delay:7.1f} ps extracted, {guess:7.1f} estimated: {start} -> {end}")
 
     # WIRE CAPACITANCE PER LAYER
-    # The extraction's capacitance is put to the layers of its own wire segments. Resistance is
-    # fitted by least squares over the nets' routed lengths, with a resistance for each via layer.
-    # Clock nets are left out: they run under wider spacing, and the flow estimates them with its
-    # clock wire values.
-    flow_values = layer_values(layer_rc_file(args.settings))
+    # The estimate's capacitance on a layer is what its SPEF gains when that layer's value is doubled,
+    # on the check's own global routes. It is not the global route's length by layer times the value,
+    # because the router reports that length with one gcell added to each wire. Extracted capacitance
+    # is put to the layers of its own wire segments, which are told apart by the extraction's own
+    # resistance per um. Clock nets are left out, since they run under wider spacing.
+    flow_values = layer_values(layer_rc_file(args.settings, args.overlay))
     lengths, clocks = routed_lengths(args.def_file)
-    spef = os.path.join(args.work, "extracted.spef")
-    capacitance, resistance = spef_totals(spef)
+    capacitance, resistance = spef_totals(os.path.join(args.work, "extracted.spef"))
     found = [net for net in lengths if net in capacitance]
     if len(found) < 0.9 * len(lengths):
         sys.exit(f"only {len(found)} of {len(lengths)} routed nets are in the SPEF")
     nets = [net for net in found if net not in clocks]
-    layer_c, layer_length, unplaced = layer_capacitance(os.path.join(args.work, "extracted_segments.spef"), clocks, flow_values)
-    layers = sorted(layer_length, key=lambda name: int(name[1:]))
+    estimated_c = spef_capacitance(os.path.join(args.work, "estimated.spef"))
+    if any(net not in estimated_c for net in nets):
+        sys.exit(f"{sum(net not in estimated_c for net in nets)} signal nets have no estimate")
+    estimate_c = collections.Counter()
+    for layer in sorted(name for name in flow_values if re.fullmatch(r"M\d+", name)):
+        doubled_spef = os.path.join(args.work, f"estimated_{layer}.spef")
+        if not os.path.exists(doubled_spef):
+            sys.exit(f"{doubled_spef} is missing, so the estimate on {layer} is unknown")
+        doubled = spef_capacitance(doubled_spef)
+        estimate_c[layer] = sum(doubled[net] - estimated_c[net] for net in nets)
+
+    # Resistance is fitted by least squares over the nets' routed lengths, with a resistance for each
+    # via layer.
     vias = sorted({key for net in nets for key in lengths[net] if key.startswith("V")})
     fit_layers = sorted({key for net in nets for key in lengths[net] if key.startswith("M")}, key=lambda name: int(name[1:]))
     with_vias = np.array([[lengths[net][key] for key in fit_layers + vias] for net in nets])
     fitted_resistance = nonnegative_fit(with_vias, np.array([resistance[net] for net in nets]))
     resistance_of = dict(zip(fit_layers, fitted_resistance))
-    per_um = {layer: layer_c[layer] / layer_length[layer] for layer in layers}
+    net_c, net_length, net_unplaced = layer_capacitance(os.path.join(args.work, "extracted_segments.spef"), resistance_of)
+    layer_c, layer_length = collections.Counter(), collections.Counter()
+    for net in nets:
+        layer_c.update(net_c[net])
+        layer_length.update(net_length[net])
+    layers = sorted(set(layer_length) | set(estimate_c), key=lambda name: int(name[1:]))
     wire_length = sum(layer_length.values())
 
     lines += ["", f"wire capacitance per layer over {len(nets)} signal nets, {len(found) - len(nets)} clock nets left out (fF)",
-              f"  {'layer':<6}{'length um':>12}{'estimated':>12}{'extracted':>12}{'error':>9}"]
-    missed = []
+              f"  {'layer':<6}{'routed um':>12}{'estimated':>12}{'extracted':>12}{'error':>9}"]
+    missed, judged_layers = [], []
     for layer in layers:
-        share = layer_length[layer] / wire_length
-        estimate = flow_values.get(layer, (0.0, 0.0))[1] * layer_length[layer]
-        extract = layer_c[layer]
-        if share < LEAST_LENGTH_SHARE:
-            lines.append(f"  {layer:<6}{layer_length[layer]:12.0f}{estimate:12.1f}{extract:12.1f}   (under {100 * LEAST_LENGTH_SHARE:.0f} % of the wire, not judged)")
+        estimate, extract = estimate_c[layer], layer_c[layer]
+        row = f"  {layer:<6}{layer_length[layer]:12.0f}{estimate:12.1f}{extract:12.1f}"
+        if layer_length[layer] < LEAST_LENGTH_SHARE * wire_length:
+            lines.append(f"{row}   (under {100 * LEAST_LENGTH_SHARE:.0f} % of the wire, not judged)")
             continue
         error = 100.0 * (estimate - extract) / extract
-        lines.append(f"  {layer:<6}{layer_length[layer]:12.0f}{estimate:12.1f}{extract:12.1f}{error:+8.2f} %")
+        lines.append(f"{row}{error:+8.2f} %")
+        judged_layers.append(layer)
         if abs(error) > LIMIT_PCT:
-            missed.append(layer)
-    estimate_all = sum(flow_values.get(layer, (0.0, 0.0))[1] * layer_length[layer] for layer in layers)
-    extract_all = sum(layer_c.values())
+            missed.append((layer, error))
+    estimate_all, extract_all = sum(estimate_c.values()), sum(layer_c.values())
     lines.append(f"  {'all':<6}{wire_length:12.0f}{estimate_all:12.1f}{extract_all:12.1f}"
                  f"{100.0 * (estimate_all - extract_all) / extract_all:+8.2f} %")
-    lines.append(f"  {unplaced:.1f} fF at nodes without a wire segment, not counted")
+    elsewhere = round(sum(estimated_c[net] for net in nets) - estimate_all, 1) or 0.0
+    lines.append(f"  not counted: {elsewhere:.1f} fF of the estimate on layers without a value, "
+                 f"{sum(net_unplaced[net] for net in nets):.1f} fF extracted at nodes without a wire segment")
 
-    lines += ["", "extracted per-layer values (the flow's in brackets)"]
+    # LAYER VALUES
+    per_um = {layer: layer_c[layer] / layer_length[layer] for layer in layers if layer_length[layer] > 0}
+    lines += ["", "layer values from the routed wire (the flow's in brackets), and the estimate's capacitance per um of it"]
     for layer in layers:
         flow_r, flow_c = flow_values.get(layer, (0.0, 0.0))
-        lines.append(f"  {layer:<6}{resistance_of.get(layer, 0.0):8.2f} ohm/um ({flow_r:.2f}){per_um[layer]:9.4f} fF/um ({flow_c:.4f})")
+        lines.append(f"  {layer:<6}{resistance_of.get(layer, 0.0):8.2f} ohm/um ({flow_r:.2f}){per_um.get(layer, 0.0):9.4f} fF/um ({flow_c:.4f})"
+                     f"{estimate_c[layer] / layer_length[layer] if layer_length[layer] else 0.0:9.4f} fF/um estimated")
     for index, via in enumerate(vias):
-        lines.append(f"  {via:<6}{fitted_resistance[len(fit_layers) + index]:8.2f} ohm a via")
+        lines.append(f"  {via:<6}{fitted_resistance[len(fit_layers) + index]:8.2f} ohm a via ({flow_values.get(via, (0.0, 0.0))[0]:.2f})")
 
-    # The extracted values in the flow's form. The flow adopts them by taking this file as its own.
+    # Two sets in the flow's form, which the flow adopts by naming one as its layer_rc_file. The second
+    # scales every layer's capacitance by one factor, so that the estimate's total on the global routes
+    # meets extraction. The estimate is linear in each layer's value, so its total at the routed values
+    # follows from its share on each layer.
+    at_routed = sum(estimate_c[layer] * per_um[layer] / flow_values[layer][1] for layer in per_um
+                    if flow_values.get(layer, (0.0, 0.0))[1] > 0)
+    factor = extract_all / at_routed
+    lines.append(f"  estimate at these values {100.0 * (at_routed - extract_all) / extract_all:+.2f} % over all layers, "
+                 f"so layer_rc_estimate.tcl scales capacitance by {factor:.4f}")
     with open(args.def_file, "rb") as text:
         digest = hashlib.sha256(text.read()).hexdigest()[:12]
-    with open(os.path.join(args.work, "layer_rc_fitted.tcl"), "w") as fitted_file:
-        fitted_file.write(f"# Written by scripts/rc_correlation.py from OpenRCX extraction of the routed {os.path.basename(args.def_file)}\n"
-                          f"# (sha256 {digest}...), {len(nets)} signal nets and {wire_length:.0f} um of wire: capacitance of\n"
-                          f"# each layer's segments, resistance by a least-squares fit.\n")
-        for layer in layers:
-            fitted_file.write(f"set_layer_rc -layer {layer} -resistance {resistance_of.get(layer, 0.0) / 1e3:.5E} "
-                              f"-capacitance {per_um[layer]:.5E}\n")
-        for index, via in enumerate(vias):
-            fitted_file.write(f"set_layer_rc -via {via} -resistance {fitted_resistance[len(fit_layers) + index] / 1e3:.3E}\n")
-        signal_r = sum(resistance_of.get(layer, 0.0) * layer_length[layer] for layer in layers) / wire_length
-        signal_c = extract_all / wire_length
-        fitted_file.write(f"set_wire_rc -signal -resistance {signal_r / 1e3:.5E} -capacitance {signal_c:.5E}\n")
+    via_values = {via: fitted_resistance[len(fit_layers) + index] for index, via in enumerate(vias)}
+    signal_values = (sum(resistance_of.get(layer, 0.0) * layer_length[layer] for layer in layers) / wire_length, extract_all / wire_length)
+    source = f"OpenRCX extraction of the routed {args.def_file} (sha256 {digest}...), {len(nets)} signal nets and {wire_length:.0f} um of wire"
+    write_values(os.path.join(args.work, "layer_rc_fitted.tcl"),
+                 f"Written by scripts/rc_correlation.py from {source}: capacitance of each layer's segments, resistance by a "
+                 f"least-squares fit.",
+                 {layer: (resistance_of.get(layer, 0.0), per_um[layer]) for layer in per_um}, via_values, signal_values)
+    write_values(os.path.join(args.work, "layer_rc_estimate.tcl"),
+                 f"Written by scripts/rc_correlation.py from {source}, and from the estimate on the layer RC check's global "
+                 f"route of its placement. Capacitance of each layer's segments times {factor:.4f}, which takes the estimate's "
+                 f"total to extraction's, and resistance by a least-squares fit. The signal wire value, which placement "
+                 f"estimates use, is not scaled.",
+                 {layer: (resistance_of.get(layer, 0.0), per_um[layer] * factor) for layer in per_um}, via_values, signal_values)
 
     if failing:
         path_end = next(index for index, line in enumerate(lines) if line == "") if "" in lines else len(lines)
         lines[path_end:path_end] = gap_nets(args.work, failing, lengths)
 
+    # VERDICT
+    named = [item for item in args.judge if item not in ("paths", "layers")]
+    if any(layer not in judged_layers for layer in named):
+        sys.exit(f"--judge names {named}, but only {judged_layers} are judged on this layout")
+    judged = judged_layers if "layers" in args.judge else named
+    lines.append("")
+    note = "" if "paths" in args.judge else " (not judged)"
+    if outside:
+        lines.append(f"FAIL paths: {len(outside)} of {len(errors)} beyond {LIMIT_PCT:.0f} %, largest {errors[0][0]:+.2f} %{note}")
+    else:
+        lines.append(f"PASS paths: all {len(errors)} within {LIMIT_PCT:.0f} %{note}")
+    failed = [f"{layer} {error:+.2f} %" for layer, error in missed if layer in judged]
+    others = [f"{layer} {error:+.2f} %" for layer, error in missed if layer not in judged]
+    note = f" (not judged: {', '.join(others)})" if others else ""
+    if failed:
+        lines.append(f"FAIL layers: {', '.join(failed)} beyond {LIMIT_PCT:.0f} %{note}")
+    elif judged:
+        which = "every layer" if judged == judged_layers else " ".join(judged)
+        lines.append(f"PASS layers: {which} within {LIMIT_PCT:.0f} %{note}")
+    else:
+        lines.append(f"layers not judged{note}")
+
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    if outside or missed:
-        sys.exit(f"{len(outside)} paths and the layers {missed} are beyond {LIMIT_PCT:.0f} %")
+    if (outside and "paths" in args.judge) or failed:
+        sys.exit(1)
+
+
+def write_values(path, header, layers, vias, signal):
+    """A file of set_layer_rc lines from {layer: (ohm per um, fF per um)}, {via: ohm} and the signal
+    wire's (ohm per um, fF per um)."""
+    with open(path, "w") as values:
+        values.write("\n".join(textwrap.wrap(header, 100, initial_indent="# ", subsequent_indent="# ")) + "\n")
+        for layer, (ohms, farads) in sorted(layers.items(), key=lambda item: int(item[0][1:])):
+            values.write(f"set_layer_rc -layer {layer} -resistance {ohms / 1e3:.5E} -capacitance {farads:.5E}\n")
+        for via, ohms in vias.items():
+            values.write(f"set_layer_rc -via {via} -resistance {ohms / 1e3:.3E}\n")
+        values.write(f"set_wire_rc -signal -resistance {signal[0] / 1e3:.5E} -capacitance {signal[1]:.5E}\n")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,7 @@
 # The flow's settings give the layer values, routing and extraction rules that are correlated.
 set flow_dir [file dirname [file normalize $::env(RC_SETTINGS)]]
 source $flow_dir/settings.tcl
+source $flow_dir/overlay.tcl
 source $::env(FLOW_TECH)
 set tech_dir [file dirname $::env(FLOW_TECH)]
 source $flow_dir/backend.tcl
@@ -96,6 +97,19 @@ if {$step eq "estimated"} {
     }
   }
   global_route -allow_congestion
+
+  # The estimate's capacitance on a layer is what it gains when that layer's value is doubled.
+  set file [open [file join $flow_dir $layer_rc_file]]
+  set layer_values [regexp -all -inline -line {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} [read $file]]
+  close $file
+  if {[llength $layer_values] == 0} {
+    error "$layer_rc_file gives no layer values"
+  }
+  foreach {line layer resistance capacitance} $layer_values {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {2.0 * $capacitance}]
+    estimate_parasitics -global_routing -spef_file $work/estimated_$layer.spef
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   estimate_parasitics -global_routing -spef_file $work/estimated.spef
   set signal_nets {}
   foreach net [[ord::get_db_block] getNets] {

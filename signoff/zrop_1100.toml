@@ -63,3 +63,15 @@ scheme = "qualified"
 from = ["u_ring.snapshot_hold"]
 to = ["u_ring.shadow"]
 reason = "the status snapshot is held in clk and taken into the ring shadow only after the synchronized request toggle"
+
+# FAULTS
+# The layer values of this level give M4 15% more capacitance. The check makes the estimate again on
+# the kept extraction and judges M4 alone, since the level's M5 to M7 miss without the fault.
+[[fault]]
+name = "layer_rc_value_off"
+build = "python3 tests/cases/faults/layer_rc_value_off.py"
+command = "make zrop_1100-rc-correlation-again RC_JUDGE='--judge M4'"
+says = "FAIL layers: M4"
+needs = ["build/zrop_1100/flow/final/zrop.def", "build/zrop_1100/flow/rc_correlation/extracted.spef",
+  "build/zrop_1100/flow/rc_correlation/extracted_segments.spef", "build/zrop_1100/flow/rc_correlation/extracted_paths.tsv",
+  "build/zrop_1100/flow/rc_correlation/extracted_points.tsv"]
