@@ -146,3 +146,66 @@ carries every fix. Bench runs are named by their ``test`` argument, with the sec
      - The victim is checked again in the commit cycle, with S3 held, and a way with a quad of the in-flight
        table on it is refused. The miss then takes another way.
      - test=fill_evict (victim_s3_hit), pipeline model
+
+Speed grade zrop_1100
+=====================
+
+The section Speed grade zrop_1100 of the specification was reviewed by one reviewer who had no part in it.
+The reviewer got the requirements, the specification, the level's limits and the measured figures of runs R07
+to R10. Run R11 holds the trial layouts of the level and the list of macro inputs, and run R12 is the record
+run of the level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-13
+     - The 724 ps budget assumed a flop endpoint. A macro input has 55 ps of setup and its hold delay on the pin
+       net, which leaves about 620 ps. The path of R10 from ``u_input/r2_y[6]`` through ``s1_load`` to the
+       ``u_hiz/hiz3`` enable (+70.7 ps at 1.0 GHz, with 82 ps of HB1xp67 on the pin net) comes to about -21 ps
+       at 0.908 ns.
+     - high
+     - Macro-input paths budgeted at about 620 ps. Every macro input under 92 ps of slack on the 1.1 layout
+       was listed, while the first trial layout of the level ran beside it. The list holds three HiZ enables of one class, which sizing and
+       moving their hold delay close, so no RTL patch is made. The level's hold repair puts the hold delay of
+       macro inputs near the setup margin on the short branches into the pin.
+     - List of macro inputs (``make zrop_1100-macro-inputs``, run R11), final sign-off slack in run R12
+   * - DR-14
+     - The bench computes clock phase from ``+period_ns``. At 0.909 ns the half period of 0.4545 ns is rounded
+       at the 1 ps timescale, the clock runs at 0.908 or 0.910 ns, and after about 50 cycles the bench's reset
+       edges can land on clock edges, which they must never do (shown by arithmetic on the bench's clock and
+       its ``step_off_edges`` guard). A run of the locked bench at 0.909 ns still passed, so no test flagged
+       it.
+     - medium
+     - The period is 0.908 ns, whose half periods are exact at 1 ps.
+     - Bench at 0.908 ns in CI (``make zrop_1100-bench``, 16 of 16 passed, throughput 100%, latency 8),
+       gate-level runs at 0.908 ns in the whole sign-off of run R12
+   * - DR-15
+     - Tied-off spare cells. A spare flop with its clock tied is an unconstrained endpoint, which stops the
+       flow's check and fails sign-off's ``constrained``, and after the scan swap it is a scan flop on no
+       chain, which the floorplan check fails. The requirements also ask that every cell serve the function.
+     - high
+     - No spare cells on this level. A later functional change is made as ECO 1 was.
+     - None needed: nothing is added, and the level's configuration has no spare cells
+   * - DR-16
+     - Sign-off reads ``cells = 100000`` as the planned size and allows 1.5 times that in the synthesized
+       netlist, while the comment in the limits called it a bar at half again the block's size.
+     - medium
+     - Value kept, since it is twice the specification's estimate of about 50,000 instances so that synthesis
+       settings cannot fail it. The comment says what the figure is, and a count that grows on a level is
+       explained in its run record.
+     - Sign-off size check, size row of each level in the README
+   * - DR-17
+     - The per-layer half of the layer RC check multiplied the flow's values by the router's own segment
+       lengths, to which the values were fitted, so it could not fail, while the flow's estimate before
+       routing was about 7% over extraction.
+     - high
+     - Each layer's figure is the estimate's own capacitance on the layer against extraction, on ``zrop``,
+       ``zrop_eco1`` and ``zrop_1100`` (ZROP specification, section Speed grade zrop_1100, Layer RC
+       correlation). A miss is listed.
+     - Per-layer check with its fault ``layer_rc_value_off``, figures of every level in run R12

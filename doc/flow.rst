@@ -56,8 +56,9 @@ Stage                Work                                                       
 ``make layout`` builds through ``15_final`` and merges the GDS (``flow/merge_gds.py``). ``make views`` writes
 the LEF, netlist, Liberty and SPEF for SS, TT and FF and the SDC of each mode, and ``make eco`` writes the ECO
 layout beside the final one. The SPEF view is extracted by OpenRCX from the routed DEF with the kit's rules and
-via resistance, as sign-off extracts the block, and the timing models are written from it. ``make flow-STAGE`` builds the chain up to that stage. The ECO reads the final
-parasitics, or the sign-off run's own where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them.
+via resistance, as sign-off extracts the block, and the timing models are written from it. ``make
+flow-STAGE`` builds the chain up to that stage. The ECO reads the final parasitics, or the sign-off run's own
+where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them.
 
 A stage is redone when the content of its inputs changes, not their dates. Its stamp in ``build/flow/stamps``
 holds a hash of the stage script, the common files, the stage's own inputs, the stamp of the stage before and
@@ -124,7 +125,7 @@ Clock tree         ``clock_trunk_layers``, ``clock_trunk_spacing``            M6
                    ``clock_leaf_fanout``, ``clock_max_skew``                  24, 40 ps
                    ``enable_wire_limit``                                      30 um
                    ``cts_setup_margin``, ``backend_hold_margin``              140, 3 ps
-Global route       ``route_setup_margin``, ``route_hold_margin``              55, 12 ps
+Global route       ``route_setup_margin``, ``route_hold_margin``              70, 12 ps
                    ``route_adjustments``                                      0.30 on M2 to 0.15 on M7
 Detailed route     ``route_iterations``                                       64
 Wire estimates     ``flow/layer_rc.tcl``                                      M2 to M7 and V1 to V6
@@ -175,27 +176,138 @@ The margin is that loss, rounded up, over the runs so far. It is written into ``
 repair does, so we run again until the check passes on an unchanged flow. An endpoint missing from an earlier
 stage's table fails the check.
 
+A margin is not cut down to the loss without a run that confirms it. Repair works to the margin, so a lower
+margin leaves paths short that later stages then lose more on. On ``zrop_1100`` margins cut to the losses plus
+10 ps lost more at the clock gate enables than the block's margins did (ZROP specification, section Speed grade
+zrop_1100, Stage margins).
+
 Layer values
 ------------
 
 A new block starts from our ``flow/layer_rc.tcl``. On its first routed database, ``make
-build/flow/reports/rc_correlation.txt`` (``scripts/rc_correlation.py``) extracts the layout with OpenRCX and
-compares it with the flow's estimates. It holds the data path delay of each of the 500 worst setup paths and
-the wire capacitance of each layer to within 5%. It also writes ``build/flow/rc_correlation/layer_rc_fitted.tcl``,
-with each layer's capacitance per micron from the extracted segments and its resistance from a least-squares
-fit over routed lengths and vias. Copying that file over ``flow/layer_rc.tcl`` adopts it.
+build/flow/reports/rc_correlation.txt`` (``scripts/rc_correlation.py``) extracts the layout with OpenRCX,
+removes the detailed wires and routes the placement again globally with the flow's settings and layer values,
+which gives the estimate that the flow works with before routing. It then holds two figures to within 5%:
+
+- the data path delay of each of the 500 worst setup paths, estimated against extracted
+- the wire capacitance of each layer over the signal nets, on every layer with at least 1% of the wire. The
+  estimate's share of a layer is what its parasitics gain when that layer's value is doubled. Extracted
+  capacitance goes to the layers of the wire segments that carry it, which are told apart by their
+  resistance per micron.
+
+The check writes two sets of values in the flow's form into ``build/flow/rc_correlation``.
+``layer_rc_fitted.tcl`` has each layer's capacitance per micron of routed wire and a least-squares fit of
+resistance over routed lengths and vias. ``layer_rc_estimate.tcl`` scales every layer's capacitance of that
+set by one factor, so that the estimate's total on the global routes meets the extracted total. A new block
+should adopt the second, because the values must fit what the estimate sees and not the router's wire. A level
+adopts values by naming their file as its ``layer_rc_file``. ``make rc-correlation-again`` repeats the
+comparison alone on the extraction that the check keeps, with the values as they now stand, and
+``RC_JUDGE`` names the half or the layers that decide.
 
 When paths fail, the check lists the nets that carry the added delay, with routed and global lengths, vias, R,
-C and sink slew, the extracted figure first. On this block it showed that the gap was capacitance and not
-resistance (run record R07, Layer RC: where the estimate parts, sections Diagnosis and Left open). About half
-came from global routing laying nets 5 to 50% longer than the router, and half from nets whose extracted
-capacitance per micron lay well under their layer's mean (0.12 to 0.14 fF/um on long M6 and M7 nets, against
-0.17 to 0.18). Over all nets the estimate was 7% high, so the layer values were right on average, and the
-error sat on a few structures. We changed those structures in the floorplan and kept the values, because a
-refit would have raised estimates that were already high on the failing paths. One value per layer cannot
-follow nets whose capacitance per micron differs from the mean by 30 to 50%, such as the wires of a crowded port
-strip, where the router takes detours that global routing does not. A new block should read that diagnosis
-before it refits.
+C and sink slew, the extracted figure first. Its global lengths come from the router's per-net report of the
+global route, which adds one gcell (0.57 um) to every wire, so short nets look longer there, and the split of
+the added delay between longer wire and capacitance per micron counts that padding as length.
+
+Diagnosis on this block
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On this block the gap was capacitance and not resistance (run record R07, Layer RC: where the estimate parts,
+sections Diagnosis and Left open). R07 put about half of it to global routing laying nets 5 to 50% longer than
+the router and found about 7% more wire over all nets. Both figures came from the padded length report: over
+the signal nets of ``zrop`` it gives 897,482 um, against 748,503 um routed. The global route's own wire is 2%
+shorter than the router's, with 33 gcell edges over their adjusted capacity, so global routing takes no
+detours of note. The estimate's 7% excess over extraction lies instead in the capacitance per micron of its
+own wire, 0.97 to 1.17 times the layer's value, and layer assignment differs as well. On ``zrop`` with the
+block's values:
+
+=====  ==================================  =======================================
+Layer  Global-route wire, routed = 1       Estimated capacitance against extracted
+=====  ==================================  =======================================
+M2     0.86                                +8.65%
+M3     1.05                                +10.78%
+M4     0.98                                +5.42%
+M5     0.83                                -15.91%
+M6     1.04                                +20.26%
+M7     1.19                                +17.72%
+All    0.98                                +7.22%
+=====  ==================================  =======================================
+
+One value per layer cannot follow the shift of wire from M5 to M7, so the per-layer half misses on every
+layout so far. The other half of R07's diagnosis stands: nets whose extracted capacitance per micron lies well
+under their layer's mean (0.12 to 0.14 fF/um on long M6 and M7 nets, against 0.17 to 0.18), such as the wires
+of a crowded port strip. The floorplan changes that R07 made at those structures stand on their measured
+effect, which took the paths beyond 5% from 135 on R05 to between 38 and 67 on later layouts.
+
+Values fitted on ``zrop`` take it from 62 paths beyond 5% (largest +11.31%) to 8 when the comparison is run
+again on that layout, and ``zrop_eco1`` from 38 to 5. On a new layout of ``zrop_1100`` the level's values (the
+fitted ones with capacitance times 0.9302) gave 45 paths beyond 5% (largest +13.15%) against 60 with the
+block's values, with the total within 0.06% but M3, M5 and M6 beyond 5% (run R11). Values read better on the
+layout that they were fitted on, so only a new layout tells what they are worth. The router's own estimate
+from the kit's extraction rules gave 61 paths beyond 5% on that new layout, which is worse.
+
+
+Derived levels
+==============
+
+A derived level is the block built again beside the released levels, with other constraints, settings or
+function, while ``zrop`` and ``zrop_eco1`` keep rebuilding exactly as released. ``zrop_1100`` is the first:
+the block at 1.1 GHz (0.908 ns) with the function of ECO 1, laid out anew on the 1.0 outline. It is made of
+four pieces:
+
+- ``flow/zrop_1100/level.mk``, which the Makefile includes. ``make zrop_1100-TARGET`` runs the block's
+  ``TARGET`` again in a recursive make with the level's variables: the build folder ``build/zrop_1100``, the
+  patched RTL that ECO 1 copies to ``build/eco1/rtl`` and the level's own synthesis of it, its SDC, its
+  overlay and its sign-off configuration. Every block target works this way (``synth``, ``flow-ci``,
+  ``layout``, ``views``, ``own-checks`` and the rest). The file also writes ``build/zrop_1100/design.json``
+  from ECO 1's, with the period and target of ``clk`` at 0.908 ns, which the bench runs at, and holds the
+  level's CI target and ``make zrop_1100-macro-inputs``.
+- ``constraints/zrop_1100/``, one SDC a mode. ``zrop_func.sdc`` sets ``core_period`` to 908 and keeps the
+  port budgets, and each file sources the block's from the folder above, so that clocks, ports and
+  exceptions stay the block's. The view rules copy these files without ``set_driving_cell`` into the views'
+  SDC folder under the same relative paths, so that their ``source`` lines still find the block's files.
+- ``flow/zrop_1100/settings.tcl``, the overlay. ``FLOW_OVERLAY`` names it, and ``flow/overlay.tcl`` reads it
+  after ``flow/settings.tcl`` (from ``flow/load.tcl``) and again at the end of ``flow/backend.tcl``, so its
+  ``set`` lines win over both. A setting that names a file stays relative to ``flow/``, also in the overlay
+  (``set layer_rc_file zrop_1100/layer_rc.tcl``). The overlay and every Tcl file beside it are inputs of every
+  stage stamp, so a change there redoes the level's stages and none of the block's.
+- ``signoff/zrop_1100.toml``, which includes the level's locked limits, adds no limit of its own, and names
+  the level's design file, SDC and layout.
+
+The overlay of ``zrop_1100`` sets these. The ZROP specification, section Speed grade zrop_1100, gives the
+reasons.
+
+=======================================================  ====================  ================================
+Setting                                                  Block                 ``zrop_1100``
+=======================================================  ====================  ================================
+``layer_rc_file``                                        ``layer_rc.tcl``      ``zrop_1100/layer_rc.tcl``
+``input_delay_cell``                                     HB2xp67               HB3xp67
+``setup_margin``, ``cts_setup_margin``,                  180, 140, 70 ps       the same, set again from the
+``route_setup_margin``                                                         level's runs
+``macro_hold_room``                                                            100 ps
+``repair_hold``                                          plain hold repair     hold repair beside the macros
+                                                                               (``flow/zrop_1100/hold_repair.tcl``)
+=======================================================  ====================  ================================
+
+A level may change what follows from its period or function: its constraints, its setting values, its layer
+values and the procedures that the stages call for it. It keeps the block's stage scripts, and ``zrop_1100``
+also keeps the outline, macro places, pins, clock root and power grid of 1.0. Where a stage must behave
+differently for a level, not just take another value, the stage calls a procedure that ``flow/load.tcl``
+defines with the block's behaviour and the overlay replaces. ``repair_hold``, which placement repair, the
+clock tree and global routing call, is the one so far. A change to a block file that a level needs must leave
+the block's output as it was. After ``zrop_1100`` was added, a clean checkout of commit 94f1081 built
+``make views`` and ``make eco1 eco1-views`` with the netlist and LEF hashes of releases 1.0 and 1.1.
+
+A next speed grade, or a derived level of another block, is added in the same way:
+
+1. ``constraints/LEVEL/`` with one SDC a mode, which sets what differs and sources the block's file.
+2. ``flow/LEVEL/settings.tcl`` with the ``set`` lines that differ, and any file that they name in
+   ``flow/LEVEL/``. Stage margins and layer values are then set from the level's own runs, as section
+   Deriving a new block's settings describes.
+3. ``flow/LEVEL/level.mk`` on the pattern of ``zrop_1100``'s, an ``-include`` line for it in the Makefile,
+   its CI target in ``ci`` and its sign-off, own checks and view checks in ``signoff``.
+4. ``signoff/LEVEL.toml`` with the level's locked limits, and a ``[[fault]]`` for each own check that the
+   level changes.
 
 
 Checks
@@ -205,17 +317,38 @@ CI runs ``.ci/run``, which calls ``make tools-check ci``. ``make ci`` runs, in t
 
 - ``model-test``, the reference model's tests
 - ``mutants``, the sign-off command's lock, design, bench, coverage and mutant checks
+- ``eco1-mutants``, the same checks of the patched bench of ECO 1 on the patched RTL
 - ``flow-ci``, stages 1 to 8 and then the floorplan and scan check (``scripts/check_floorplan.py``) on
   ``8_scan_stitch.def``
 - ``equivalence-ci``, which proves ``8_scan_stitch.v`` equal to the RTL
 - ``early``, the sign-off command's early run on ``8_scan_stitch.def``
+- ``zrop_1100-ci``, the same for ``zrop_1100``: the locked bench at 0.908 ns (``zrop_1100-bench``, the sign-off
+  command's lock, design and bench checks), the level's flow to scan stitching with the floorplan and scan
+  check, equivalence of its ``8_scan_stitch.v`` with the patched RTL, and the early run on its
+  ``8_scan_stitch.def``
+
+A dry run of CI on a fresh clone, with an empty home and build folder, passed in 8 min 43 s.
 
 The stages check as they go. A constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed or stands outside the core or in a wrong orientation, an unconnected supply, a port without a pin and a
 flop without a scan twin each stop the stage that meets them.
 
-``make signoff`` builds ``layout`` and ``views``, runs the sign-off command on ``signoff/zrop.toml`` into
-``build/signoff/zrop`` and then ``make own-checks``. Every check runs, and the target fails if any does.
+``make signoff`` builds the layouts and views of all three levels (``layout``, ``views``, ``eco1``,
+``zrop_1100-layout`` and ``zrop_1100-views``). It then signs off each level into ``build/signoff/LEVEL`` and
+runs that level's own checks and view checks:
+
+==============  ==========================  ========================  ==========================================
+Level           Sign-off configuration      Own checks                View checks
+==============  ==========================  ========================  ==========================================
+``zrop``        ``signoff/zrop.toml``       ``own-checks``            ``views-check``, ``views-budgets``
+``zrop_eco1``   ``signoff/zrop_eco1.toml``  ``eco1-own-checks``       ``eco1-views``, ``eco1-views-check``,
+                                                                      ``eco1-views-budgets``
+``zrop_1100``   ``signoff/zrop_1100.toml``  ``zrop_1100-own-checks``  ``zrop_1100-views-check``,
+                                                                      ``zrop_1100-views-budgets``
+==============  ==========================  ========================  ==========================================
+
+Every check runs, and the target fails if any does. The own checks are these. ``eco1-own-checks`` runs the
+same scripts on the ECO layout, all but the stage margins, since the ECO has no stages of its own.
 
 =================  ==============================================  ================================================
 Target             Script                                          Holds
@@ -232,13 +365,23 @@ Target             Script                                          Holds
                                                                    and final netlist
 =================  ==============================================  ================================================
 
-Each own check must be seen to fail. The ``[[fault]]`` entries of ``signoff/zrop.toml`` plant a fault, by a
-script or a patch in ``tests/cases/faults/``, in a copy of the project and its build, and run the check there. It
-must pass on a clean copy and fail on the faulty one with the entry's message. The twelve entries cover the
-floorplan and scan check, the scan shift and reset simulations, the stage margins, the SLVT share, the clock
-figures and the stage checks of macros, supplies and constraints. A copy keeps only the small built files, so
-an entry lists the large ones that its check reads. The entries for the stage checks run a stage again by
-touching its stamp. A miss that is not yet fixed stands in ``signoff/pending`` with its figure.
+Each own check must be seen to fail. A ``[[fault]]`` entry of a sign-off configuration plants a fault, by a
+script or a patch in ``tests/cases/faults/``, in a copy of the project and its build, and runs the check there.
+It must pass on a clean copy and fail on the faulty one with the entry's message. A copy keeps only the small
+built files, so an entry lists the large ones that its check reads.
+
+- The twelve entries of ``signoff/zrop.toml`` cover the floorplan and scan check, the scan shift and reset
+  simulations, the stage margins, the SLVT share, the clock figures and the stage checks of macros, supplies
+  and constraints. The entries for the stage checks run a stage again by touching its stamp.
+- ``signoff/zrop_eco1.toml`` moves one register of the start layout in the ECO's DEF, which the frozen check
+  must catch.
+- ``signoff/zrop_1100.toml`` has ``layer_rc_value_off``, which raises the M4 capacitance of the level's layer
+  values by 15% and runs the layer RC comparison again on the kept extraction (``make
+  zrop_1100-rc-correlation-again``). It judges M4 alone, because other layers of the level miss without the
+  fault, and must say ``FAIL layers: M4``. On a copy it gave ``FAIL layers: M4 +10.43 % beyond 5 %`` and exit
+  status 1, and the clean copy passed on M4.
+
+A miss that is not yet fixed stands in ``signoff/pending`` with its figure.
 
 
 Run times

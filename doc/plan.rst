@@ -745,3 +745,287 @@ What the models leave out:
   but is too slow for the target.
 - Neither covers the compressor and decompressor datapaths, AXI beat timing, the ring or the resets. The bench
   covers those.
+
+
+Speed grade zrop_1100
+=====================
+
+A second speed grade runs the block at 1.1 GHz, for clusters that bin fast. It is a separate level,
+``zrop_1100``, with the function of release 1.1 and a new layout on the floorplan of 1.0. The levels ``zrop``
+and ``zrop_eco1`` stay as released. Their configurations, constraints and flow settings do not change, and both
+rebuild as before.
+
+The RTL and the bench are the frozen ones with the RTL and bench patches of ECO 1 (``eco/eco1``) applied to a
+copy, as ``zrop_eco1`` builds them, and the patched bench is locked. An RTL change for speed is made only where
+a path report shows that layout cannot close the path. It is then a separate patch on top of ECO 1's, with its
+reason taken from that report, and the locked bench must pass on it.
+
+These are kept from 1.0:
+
+- the outline (die 277.236 x 174.960 um) and the core inside it
+- the macro row, with each macro at its place and in its orientation
+- the pins, on the same edges and in the same order
+- the clock root at the southwest corner
+- the power grid
+
+Placement, the clock tree, routing and every setting that follows from the period are derived again for this
+level. The settings in which it differs from the block stand in ``flow/zrop_1100/settings.tcl``, which the flow
+reads after the block's settings and which overrides them (ZROP layout flow, section Derived levels).
+
+Clocks and ports
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 0.908 ns
+     - 10 ns
+   * - ``clk_ring``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+
+The period is a whole, even number of picoseconds. The bench toggles its clock every half period at a precision
+of 1 ps, so at 0.908 ns the clock runs at the period that the bench's checks compute with. At 0.909 ns the half
+period would be rounded, the clock would run at 0.908 or 0.910 ns, and the real edges would drift 1 ps a cycle
+from the computed ones. The bench keeps reset edges 50 ps away from the clock edges that it computes, so after
+about 50 cycles a reset edge could land on a real clock edge.
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Insertion delay is at most 350 ps and skew at most 80 ps
+over every register and macro clock pin, as for ``zrop``.
+
+The port budgets stay in picoseconds, because the neighbours' delays do not shrink with this block's clock. The
+block's share of the cycle at each port shrinks by the whole change of period, and the port registers stay at
+their pins to keep the paths inside the block short. Budgets count from the mean clock arrival at the block's
+registers, and the clock of each port register arrives within 45.4 ps (5% of the period) of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func
+     - shift
+   * - ``rast_*``
+     - ``clk``
+     - 400 ps
+     - 4 ns
+   * - ``disp_*``
+     - ``clk``
+     - 450 ps
+     - 4 ns
+   * - ``axi_*``
+     - ``clk``
+     - 550 ps
+     - 4 ns
+   * - ``scan_*[0]`` to ``[14]``, ``rst_n``
+     - ``clk``
+     - 363.2 ps
+     - 4 ns
+   * - ``ring_*``, ``scan_*[15]``, ``rst_ring_n``
+     - ``clk_ring``
+     - 4 ns
+     - 4 ns
+
+The ring, scan and reset ports take 40% of their clock's period, as on ``zrop``. Those on ``clk`` therefore
+take 40% of 908 ps in func mode.
+
+Cycle budgets
+-------------
+
+Only the period changes. Uncertainty, clock-to-output, setup and the clock derate (5% of up to 350 ps of
+insertion delay) stay as at 1.0 GHz. The budget is derived as in section Budgets, for a flop and for a macro
+input.
+
+.. list-table:: Logic and wire per cycle at SS, 0.63 V, 100 C (ps)
+   :header-rows: 1
+
+   * -
+     - Flop, 1.0 GHz
+     - Flop, 1.1 GHz
+     - Macro input, 1.0 GHz
+     - Macro input, 1.1 GHz
+   * - Period
+     - 1,000
+     - 908
+     - 1,000
+     - 908
+   * - Setup uncertainty
+     - -30
+     - -30
+     - -30
+     - -30
+   * - Scan flop clock-to-output
+     - -75
+     - -75
+     - -75
+     - -75
+   * - Setup at the endpoint
+     - -25
+     - -25
+     - -55
+     - -55
+   * - Clock derate
+     - -18
+     - -18
+     - -18
+     - -18
+   * - Left
+     - 852
+     - 760
+     - 822
+     - 730
+   * - Over 1.05 for OCV on the data path
+     - 811
+     - 724
+     - 783
+     - 695
+   * - After one HB1xp67 on the pin net (about 80 ps with derate), over 1.05
+     -
+     -
+     - 707
+     - 619
+
+A flop path gets about 724 ps of logic and wire, about 88 ps less than at 1.0 GHz (the 92 ps cut in the period
+over 1.05). A macro input gets about 695 ps, or about 620 ps when its hold delay sits on the net into the pin.
+
+Macro inputs
+------------
+
+A macro's hold does not shrink with the period. Each macro input therefore still needs the hold delay of
+section Macros. It goes on the short branches into the pin, such as the reset gate of an enable or an address
+bit that comes straight from its register, and not on the net into the pin. All paths into the pin share that
+net, so delay there also comes out of the budget of the longest setup path. On a branch it lengthens only the
+short paths that need it, and the pin keeps the larger budget.
+
+This level's hold repair does so at placement, after the clock tree and after global routing. It takes every
+macro input whose setup slack is less than the stage's setup margin plus 100 ps (``macro_hold_room``, about one
+HB1xp67 with its wire) and removes the delay cells that drive such a pin alone. The nets into those pins are
+then held while hold repair runs, so that repair puts the delay on the branches of the short paths, which have
+setup slack to spare. A pin that those branches cannot mend is repaired once more with its net free.
+
+Beside the first trial layout of this level, every macro input of the release 1.1 layout was listed whose setup slack
+at 1.0 GHz, on its OpenRCX view, was less than the 92 ps cut in the period (``make zrop_1100-macro-inputs``, run
+R11). Three of the 1,632 macro inputs are on the list, and they form one class. They are the enables
+(``ce_in``) of ``hiz3``, ``hiz1`` and ``hiz0``, reached from ``u_input/r2_y`` through the S1 stall chain and
+``s1_load``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable
+     - Slack at 1.0 GHz (ps)
+     - Slack at 0.908 ns (ps)
+   * - ``u_hiz/hiz3``
+     - +70.7
+     - -21.3
+   * - ``u_hiz/hiz1``
+     - +77.1
+     - -14.9
+   * - ``u_hiz/hiz0``
+     - +78.3
+     - -13.7
+
+Each of them ends in 78 to 84 ps of HB1xp67 on the pin net, which all 330 startpoints of the pin share. Only
+four short paths need that delay, from ``u_input/r0_y[2]`` and ``u_input/r0_x[2]`` (address bits into the AO32
+gate of ECO 1), ``u_rst_core/stage[2]`` (the reset gate of ECO 1) and ``u_hiz/maint_state[0]``, and each of
+them has 280 to 660 ps of setup slack.
+
+No RTL patch is made for this class. Besides the delay on the pin net, the long path carries an INVx1 that
+drives 23 loads with a 207 ps slew and a weak AND2 at ``s1_load``, which sizing mends. A trial on placement
+estimates with the pin-net delay moved brought the three enables to +2 to +25 ps at 0.908 ns, and on the trial
+layouts of this level, with the hold repair above, the four HiZ enables have 185 to 215 ps of slack.
+
+Power, thresholds and hold
+--------------------------
+
+Macro power rises with the clock. We take 8.8 mW per 256 x 128 macro and 6.6 mW per 64 x 256 macro, 83.6 mW for
+the ten, against the static IR drop limit of 3% per rail. At 0.63 V the macros draw 133 mA, so the grid from
+the M9 pins to the farthest macro must stay well under 0.14 ohm (3% of 0.63 V over 133 mA) before the logic's
+current is added.
+
+SLVT stays at most 28% of instances.
+
+Hold at FF does not depend on the period, and it is not traded for setup. No hold delay is taken out or
+shortened to close a setup path. Hold delay may move from the net into a macro pin onto its short branches, and
+hold must then still be met at FF.
+
+The delay cell that the flow puts on each input port's branch, beside its loads, is an HB3xp67 on this level,
+where the block uses HB2xp67. With HB2xp67 the timing models of a trial layout of this level left the AXI read
+data inputs no hold budget at FF (0.0 ps at ``axi_rdata[27]``) and the rasterizer inputs 2.1 ps.
+
+Stage margins
+-------------
+
+Placement, the clock tree and global routing each repair to a setup margin, which this level's flow settings
+record. For each of the 500 worst endpoints of the extracted final layout, a stage's loss is the endpoint's
+setup slack at that stage less its slack on the final layout. On this level's final full run no loss may
+exceed its stage's margin, and an endpoint missing from an earlier stage's figures fails.
+
+The margins are set from this level's runs (run R11), and each covers the largest loss of trials A, C and
+D, which ran with these margins. A margin is not cut down to the loss, because repair then stops short on
+paths that later stages lose more on. Trial A lost at most 113.8, 82.9 and 30.0 ps. Margins cut to those
+losses plus 10 ps let the clock gate enables of the tag lines (``u_tags/g_line[*].u_state_gate/u_icg/ENA``)
+lose 168.3 ps from placement to the final layout. The level therefore keeps the block's margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Margin (ps)
+     - Largest loss in trials A, C and D (ps)
+   * - Placement
+     - ``setup_margin``
+     - 180
+     - 135.1
+   * - Clock tree
+     - ``cts_setup_margin``
+     - 140
+     - 110.8
+   * - Global route
+     - ``route_setup_margin``
+     - 70
+     - 30.0
+
+Layer RC correlation
+--------------------
+
+The layer RC rule is judged by the same check on each of the layouts ``zrop``, ``zrop_eco1`` and ``zrop_1100``.
+The routed layout is extracted by OpenRCX with the kit's rules and via resistance. The check then removes the
+detailed wires and routes the layout's placement again with the flow's global routing settings and layer
+values, which gives the estimate that the flow works with before routing. The layout must meet both halves.
+
+- In the path half we take the 500 worst setup paths at SS on the extraction. The data path delay of each
+  (from the launching pin or input port to the endpoint), estimated on the check's global routes with the
+  flow's layer values, must lie within 5% of the same path's delay on the extraction.
+- In the per-layer half, each layer's figure is the estimate's own wire capacitance on that layer over the
+  signal nets, that is the global-route wire on the layer priced at the flow's value for it, as the estimate's
+  parasitics give it. It must lie within 5% of the total wire capacitance that the extraction puts on that
+  layer over the same nets.
+
+The per-layer figure of the check up to release 1.1 multiplied the flow's values by the router's own segment
+lengths. The values had been fitted to those lengths, so that figure could not fail. The router's report of
+global-route length by layer is not used either, because it adds one gcell to every wire. A layout that misses
+either half under this definition is listed as a miss with its figures.
+
+This level's layer values are those fitted on the routed ``zrop`` layout, with every layer's capacitance
+multiplied by 0.9302 (``flow/zrop_1100/layer_rc.tcl``, written by ``scripts/rc_correlation.py``). Synthesis
+of the level reads them too. The global routes of the estimate lay no more wire than the router, so its excess
+over extraction lies in the capacitance that it gives a micron of its own wire, and the factor takes the
+estimate's total on the global routes to the extracted total. Stock values, values fitted per layer to the
+routed wire and the floorplan changes of run R07 were the first three attempts at the rule. These values are
+the fourth, and the first fitted to the estimate's own wire. Single layers can still miss while the total
+meets extraction, because global routing puts less wire on M5 and more on M7 than the router does, which one
+value per layer cannot follow.
+
+No spare cells
+--------------
+
+This level has no spare cells. Every cell must serve the function, and a tied-off spare would also be an
+unconstrained endpoint for the flow's checks and, once the flops are swapped for scan flops, a scan flop on no
+chain. A later functional change to this level is made as ECO 1 was, with its RTL and bench changes as patches
+and the change made on the routed database.
