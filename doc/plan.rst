@@ -937,7 +937,7 @@ them has 280 to 660 ps of setup slack.
 No RTL patch is made for this class. Besides the delay on the pin net, the long path carries an INVx1 that
 drives 23 loads with a 207 ps slew and a weak AND2 at ``s1_load``, which sizing mends. A trial on placement
 estimates with the pin-net delay moved brought the three enables to +2 to +25 ps at 0.908 ns, and on the trial
-layouts of this level, with the hold repair above, the four HiZ enables have 185 to 215 ps of slack.
+layouts of this level, with the hold repair above, the four HiZ enables have 122 to 241 ps of slack.
 
 Power, thresholds and hold
 --------------------------

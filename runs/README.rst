@@ -96,3 +96,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,938 / 14,348 (1.0), 10,940 / 14,348 (ECO)
+   * - R11 trial layouts of ``zrop_1100`` at 0.908 ns
+     - five layouts to GDS, sign-off timing of the first
+     - +14.2 to +62.1 (flow extraction), +49.9 (first, sign-off)
+     - 0
+     - +3.5 to +7.9
+     - 0
+     - 0 (router)
+     -
