@@ -1,6 +1,6 @@
-===============================================
+=================================================
 R11 Trial layouts of the 1.1 GHz grade, zrop_1100
-===============================================
+=================================================
 
 The level ``zrop_1100`` is the block at 0.908 ns with the function of ECO 1, laid out anew on the 1.0 outline.
 These runs built it five times from the patched RTL with ``make zrop_1100-layout``, each in a build folder of
