@@ -73,9 +73,11 @@ own-checks: layout
 
 # README PICTURE
 # The floorplan of the final layout (macros, cells by unit, clock root and pin sides) without its
-# routing, committed with this rule as its generator.
+# routing, committed with this rule as its generator. A level names its own picture.
+DOC_PICTURE ?= doc/layout.png
+
 .PHONY: doc-picture
 doc-picture: $(FINAL_DIR)/$(FLOW_DESIGN).def flow/floorplan_picture.py
 	$(GDS_PYTHON) flow/floorplan_picture.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) \
-	  --out doc/layout.png > $(FLOW_DIR)/logs/doc_picture.log 2>&1 \
+	  --out $(DOC_PICTURE) > $(FLOW_DIR)/logs/doc_picture.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/doc_picture.log; exit 1; }

@@ -18,7 +18,7 @@ zrop_1100_vars = FLOW_DIR=$(ZROP_1100_DIR)/flow FLOW_NETLIST=$(ZROP_1100_DIR)/sy
   FLOW_OVERLAY_FILES="$(ZROP_1100_OVERLAY_FILES)" SYNTH_DIR=$(ZROP_1100_DIR)/synth SYNTH_SDC=$(ZROP_1100_SDC) \
   SYNTH_LAYER_RC=$(or $(ZROP_1100_LAYER_RC),flow/layer_rc.tcl) RTL_FILES="$(ECO1_RTL_FILES)" EQ_DIR=$(ZROP_1100_DIR)/eq \
   SCAN_CHAINS=$(ZROP_1100_DIR)/flow/scan_chains.json CHECKS_DIR=$(ZROP_1100_DIR)/checks \
-  SIGNOFF_CONFIG=$(ZROP_1100_CONFIG) SIGNOFF_PREFIX=zrop_1100_
+  SIGNOFF_CONFIG=$(ZROP_1100_CONFIG) SIGNOFF_PREFIX=zrop_1100_ DOC_PICTURE=doc/layout_1100.png
 
 # DESIGN
 # The patched design of ECO 1 with the grade's clock period, which the bench runs at.
