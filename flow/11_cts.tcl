@@ -233,7 +233,7 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $cts_setup_margin -few_cells
 repair_hold $cts_setup_margin -placement -hold_margin $backend_hold_margin -hold_missed_only \
   -max_utilization $max_utilization

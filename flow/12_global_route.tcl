@@ -19,7 +19,7 @@ global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 # TIMING REPAIR ON THE ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $route_setup_margin -few_cells
 repair_hold $route_setup_margin -global_routing -hold_margin $route_hold_margin -hold_missed_only \
   -max_utilization $max_utilization

@@ -59,7 +59,7 @@ puts "$delays input delay cells"
 
 # Cells are legalized before timing repair, so that it sees the wires they will have.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 
 estimate_parasitics -placement

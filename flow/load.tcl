@@ -7,6 +7,11 @@ proc repair_hold {setup_margin estimate args} {
   repair_timing -hold {*}$args
 }
 
+# Slew, capacitance and fanout repair, which a level's overlay may also replace.
+proc repair_electrical {} {
+  repair_design
+}
+
 source $flow_dir/settings.tcl
 source $flow_dir/overlay.tcl
 source $flow_dir/checks.tcl

@@ -23,3 +23,6 @@ set input_delay_cell HB3xp67_ASAP7_75t_L
 # short branches of macro inputs within this much of a stage's setup margin.
 set macro_hold_room 100.0       ;# ps at SS, about one HB1xp67 with its wire
 source [file join [file dirname [info script]] hold_repair.tcl]
+
+# Repair of the scan enable tree, which the functional constraints hold constant.
+source [file join [file dirname [info script]] scan_enable.tcl]
