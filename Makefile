@@ -49,6 +49,8 @@ early: $(FLOW_DIR)/8_scan_stitch.odb
 FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
+# The own checks of zrop_1100 run ahead of its sign-off, whose fault of the layer RC check reads the
+# extraction that they keep.
 .PHONY: signoff own-checks
 signoff: layout views eco1 zrop_1100-layout zrop_1100-views
 	status=0; \
@@ -58,8 +60,8 @@ signoff: layout views eco1 zrop_1100-layout zrop_1100-views
 	  $(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco1 || status=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-views eco1-views-check eco1-views-budgets || status=1; \
-	  $(SIGNOFF) run $(ZROP_1100_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_1100 || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-own-checks || status=1; \
+	  $(SIGNOFF) run $(ZROP_1100_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_1100 || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-views-check zrop_1100-views-budgets || status=1; \
 	  exit $$status
 

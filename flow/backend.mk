@@ -171,13 +171,16 @@ $(FLOW_DIR)/reports/stage_margins.txt: scripts/stage_margins.py flow/settings.tc
 	mv $@.part $@
 
 # The comparison alone, on the extraction that the check keeps in its work folder, with the estimate
-# made again from the present layer values. RC_JUDGE may name the half or the layers that decide.
+# made again from the present layer values; the extraction too where the folder has none. RC_JUDGE
+# may name the half or the layers that decide.
+RC_KEPT = $(if $(wildcard $(FLOW_DIR)/rc_correlation/extracted_paths.tsv),--skip extract extracted)
+
 .PHONY: rc-correlation-again
 rc-correlation-again:
 	$(PYTHON) scripts/rc_correlation.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
 	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --openroad "$(OPENROAD) -exit -no_splash" \
 	  --pnr "$(PNR)" --work $(FLOW_DIR)/rc_correlation --report $(FLOW_DIR)/reports/rc_correlation_again.txt \
-	  --skip extract extracted $(RC_JUDGE)
+	  $(RC_KEPT) $(RC_JUDGE)
 
 # ECO
 # A round of repair on the final routed database for the misses that remain; it writes a layout of
