@@ -14,6 +14,21 @@ zrop,setup_slack_ns,0.104734
 zrop,synth_cells,57928
 zrop,timed_endpoints,74661
 zrop,wire_length_um,798643
+zrop_1100,bench_hit_latency_cycles,8
+zrop_1100,bench_hit_throughput_pct,100
+zrop_1100,cell_area_um2,11242.5
+zrop_1100,core_area_um2,46570.4
+zrop_1100,die_area_um2,48505.2
+zrop_1100,excepted_endpoints,7738
+zrop_1100,exceptions,9
+zrop_1100,hold_slack_ns,0.004827
+zrop_1100,max_delays_ns,31.0872
+zrop_1100,period_ns,0.908
+zrop_1100,power_mw,132.642
+zrop_1100,setup_slack_ns,0.063436
+zrop_1100,synth_cells,58414
+zrop_1100,timed_endpoints,74661
+zrop_1100,wire_length_um,802745
 zrop_eco1,bench_hit_latency_cycles,8
 zrop_eco1,bench_hit_throughput_pct,100
 zrop_eco1,cell_area_um2,10940.4

@@ -9,7 +9,7 @@ set layer_rc_file zrop_1100/layer_rc.tcl
 # at most 113.8, 82.9 and 30.0 ps from placement, the clock tree and global routing to the final
 # layout. Margins cut to those losses plus 10 ps left repair short at the clock gate enables, which
 # then lost 168.3 and 97.4 ps, and the final slack fell from 47.5 to 14.2 ps. The block's margins
-# stay, which this level's runs meet with 40 to 66 ps to spare.
+# stay. The level's later runs lost at most 158.5, 129.3 and 43.1 ps.
 set setup_margin 180.0
 set cts_setup_margin 140.0
 set route_setup_margin 70.0
