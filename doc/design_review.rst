@@ -152,7 +152,7 @@ Speed grade zrop_1100
 
 The section Speed grade zrop_1100 of the specification was reviewed by one reviewer who had no part in it.
 The reviewer got the requirements, the specification, the level's limits and the measured figures of runs R07
-to R10. Run R11 holds the trial layouts of the level and the list of macro inputs, and run R12 is the record
+to R10. Run R11 holds the trial layouts of the level and the list of macro inputs, and run R13 is the record
 run of the level.
 
 .. list-table::
@@ -174,7 +174,7 @@ run of the level.
        was listed, while the first trial layout of the level ran beside it. The list holds three HiZ enables of one class, which sizing and
        moving their hold delay close, so no RTL patch is made. The level's hold repair puts the hold delay of
        macro inputs near the setup margin on the short branches into the pin.
-     - List of macro inputs (``make zrop_1100-macro-inputs``, run R11), final sign-off slack in run R12
+     - List of macro inputs (``make zrop_1100-macro-inputs``, run R11), final sign-off slack in run R13
    * - DR-14
      - The bench computes clock phase from ``+period_ns``. At 0.909 ns the half period of 0.4545 ns is rounded
        at the 1 ps timescale, the clock runs at 0.908 or 0.910 ns, and after about 50 cycles the bench's reset
@@ -184,7 +184,7 @@ run of the level.
      - medium
      - The period is 0.908 ns, whose half periods are exact at 1 ps.
      - Bench at 0.908 ns in CI (``make zrop_1100-bench``, 16 of 16 passed, throughput 100%, latency 8),
-       gate-level runs at 0.908 ns in the whole sign-off of run R12
+       gate-level runs at 0.908 ns in the whole sign-off of run R13
    * - DR-15
      - Tied-off spare cells. A spare flop with its clock tied is an unconstrained endpoint, which stops the
        flow's check and fails sign-off's ``constrained``, and after the scan swap it is a scan flop on no
@@ -208,4 +208,4 @@ run of the level.
      - Each layer's figure is the estimate's own capacitance on the layer against extraction, on ``zrop``,
        ``zrop_eco1`` and ``zrop_1100`` (ZROP specification, section Speed grade zrop_1100, Layer RC
        correlation). A miss is listed.
-     - Per-layer check with its fault ``layer_rc_value_off``, figures of every level in run R12
+     - Per-layer check with its fault ``layer_rc_value_off``, figures of every level in run R13

@@ -287,16 +287,20 @@ Setting                                                  Block                 `
 ``macro_hold_room``                                                            100 ps
 ``repair_hold``                                          plain hold repair     hold repair beside the macros
                                                                                (``flow/zrop_1100/hold_repair.tcl``)
+``repair_electrical``                                    plain slew repair     a second pass with ``scan_en``
+                                                                               and ``test_mode`` free
+                                                                               (``flow/zrop_1100/scan_enable.tcl``)
 =======================================================  ====================  ================================
 
 A level may change what follows from its period or function: its constraints, its setting values, its layer
 values and the procedures that the stages call for it. It keeps the block's stage scripts, and ``zrop_1100``
 also keeps the outline, macro places, pins, clock root and power grid of 1.0. Where a stage must behave
 differently for a level, not just take another value, the stage calls a procedure that ``flow/load.tcl``
-defines with the block's behaviour and the overlay replaces. ``repair_hold``, which placement repair, the
-clock tree and global routing call, is the one so far. A change to a block file that a level needs must leave
-the block's output as it was. After ``zrop_1100`` was added, a clean checkout of commit 94f1081 built
-``make views`` and ``make eco1 eco1-views`` with the netlist and LEF hashes of releases 1.0 and 1.1.
+defines with the block's behaviour and the overlay replaces. ``repair_hold`` and ``repair_electrical``, which
+placement repair, the clock tree and global routing call, are the two so far. A change to a block file that a
+level needs must leave the block's output as it was. The record runs R12 and R13, clean checkouts built from
+empty folders, wrote the netlist and LEF views of ``zrop`` and ``zrop_eco1`` with the hashes of releases 1.0
+and 1.1.
 
 A next speed grade, or a derived level of another block, is added in the same way:
 
@@ -327,7 +331,8 @@ CI runs ``.ci/run``, which calls ``make tools-check ci``. ``make ci`` runs, in t
   check, equivalence of its ``8_scan_stitch.v`` with the patched RTL, and the early run on its
   ``8_scan_stitch.def``
 
-A dry run of CI on a fresh clone, with an empty home and build folder, passed in 8 min 43 s.
+Dry runs of CI on fresh clones, with an empty home and build folder, passed in 8 min 43 s alone and in
+11 min 52 s beside a sign-off run (commit b7e0802).
 
 The stages check as they go. A constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed or stands outside the core or in a wrong orientation, an unconnected supply, a port without a pin and a

@@ -7,7 +7,8 @@ with the register ring and scan on its south edge. The GPU has eight of them. Th
 around the unit must provide, and what the hand-off views hold. The ports and registers themselves are
 specified in the ZROP interface. Release 1.1 hands over the layout of ECO 1, which brings the HiZ enables
 and the victim order to the specification on the routed database of release 1.0, and the figures below are
-those of that layout in run R10.
+those of that layout in run R10. Release 1.2 adds a 1.1 GHz grade of the block, in section Speed grade
+zrop_1100.
 
 
 Eight units
@@ -262,6 +263,42 @@ line naming a port that does not exist and on a SPEF with a renamed net.
 In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock
 edge through a gate, so the scan paths that start behind one are left untimed. Sign-off times them.
 Integration that times shift mode in OpenSTA alone will not see those paths.
+
+
+Speed grade zrop_1100
+=====================
+
+``zrop_1100`` is the same block at 1.1 GHz, for clusters binned fast, with the function of release 1.1. Its
+outline, pins, macro places, clock root and supply straps are those of the 1.0 layout, so it drops into the
+same place in the cluster, and only its views change. ``make zrop_1100-views`` writes the set of section
+Hand-off views to ``build/zrop_1100/flow/views/``, and ``make zrop_1100-views-check`` and
+``make zrop_1100-views-budgets`` check them as for the other levels.
+
+The functional SDC view sets ``clk`` to 0.908 ns and keeps every port budget of section Port budgets in
+picoseconds (400, 450 and 550 ps), since the neighbours' delays do not change with this block's clock. The
+ring ports and ``clk_ring`` stay at 10 ns. ``rst_n`` and the scan ports of chains 0 to 14 take 40% of the
+period in functional mode, 363.2 ps. Scan shift is the same as on the other levels.
+
+At SS on extracted wires (run R13) the tree gives an insertion delay of 319.2 ps, a mean arrival of 303.1 ps,
+29.7 ps of skew, and port registers within 11.1 ps of the mean. The spine sees the grade as one sink with
+that insertion delay, so balancing with the color back end must allow for the difference from the other
+levels.
+
+The timing models leave these margins, in ps, worst over SS, TT and FF (run R13):
+
+============  ==========  ===========  ===========  ============
+Interface     Input late  Input early  Output late  Output early
+============  ==========  ===========  ===========  ============
+Rasterizer    197.3       4.0          290.8        74.0
+Dispatch      169.3       11.6         243.4        56.7
+AXI           87.1        1.0          157.3        47.2
+Ring          4,646.9     46.6         5,568.2      72.6
+============  ==========  ===========  ===========  ============
+
+The early margins of the AXI and rasterizer inputs are thin, so a neighbour should not launch those ports
+ahead of the mean arrival. On the workload at SS the grade draws 132.6 mW, 114.7 mW of it in the ten macros at the
+specification's raised figures of 8.8 and 6.6 mW each, and the static IR drop is 1.64% (10.3 mV) of 0.63 V
+from the block's M9 pins. Both rest on the macros' typical-only models and are estimates.
 
 
 Estimates

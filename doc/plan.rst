@@ -957,6 +957,11 @@ The delay cell that the flow puts on each input port's branch, beside its loads,
 where the block uses HB2xp67. With HB2xp67 the timing models of a trial layout of this level left the AXI read
 data inputs no hold budget at FF (0.0 ps at ``axi_rdata[27]``) and the rasterizer inputs 2.1 ps.
 
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow's timer sees the scan enable
+tree as constant nets and repairs no slew on them, while sign-off judges their slew. On this level's first
+record run one branch of the tree reached 0.42 ns against the 0.32 ns limit (run R12). The level's slew and
+capacitance repair therefore runs a second time with both ports free.
+
 Stage margins
 -------------
 
@@ -965,8 +970,8 @@ record. For each of the 500 worst endpoints of the extracted final layout, a sta
 setup slack at that stage less its slack on the final layout. On this level's final full run no loss may
 exceed its stage's margin, and an endpoint missing from an earlier stage's figures fails.
 
-The margins are set from this level's runs (run R11), and each covers the largest loss of trials A, C and
-D, which ran with these margins. A margin is not cut down to the loss, because repair then stops short on
+The margins are set from this level's runs (runs R11 to R13), and each covers the largest loss of the runs
+made with them, the record run R13 among them. A margin is not cut down to the loss, because repair then stops short on
 paths that later stages lose more on. Trial A lost at most 113.8, 82.9 and 30.0 ps. Margins cut to those
 losses plus 10 ps let the clock gate enables of the tag lines (``u_tags/g_line[*].u_state_gate/u_icg/ENA``)
 lose 168.3 ps from placement to the final layout. The level therefore keeps the block's margins.
@@ -977,19 +982,19 @@ lose 168.3 ps from placement to the final layout. The level therefore keeps the 
    * - Stage
      - Setting
      - Margin (ps)
-     - Largest loss in trials A, C and D (ps)
+     - Largest loss, runs R11 to R13 (ps)
    * - Placement
      - ``setup_margin``
      - 180
-     - 135.1
+     - 158.5
    * - Clock tree
      - ``cts_setup_margin``
      - 140
-     - 110.8
+     - 129.3
    * - Global route
      - ``route_setup_margin``
      - 70
-     - 30.0
+     - 43.1
 
 Layer RC correlation
 --------------------
