@@ -104,3 +104,19 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0 (router)
      -
+   * - R12 first record run of three levels
+     - GDS, sign-off of every level, own and view checks
+     - +104.7 (1.0), +70.7 (ECO), +42.4 (1.1 GHz)
+     - 0
+     - +4.4, +4.8, +6.8
+     - 0
+     - 0
+     - 11,068 / 14,348 (1.1 GHz)
+   * - R13 record run and release 1.2
+     - GDS, sign-off of every level, own and view checks; release bars on ``zrop_1100``
+     - +104.7 (1.0), +70.7 (ECO), +63.4 (1.1 GHz)
+     - 0
+     - +4.4, +4.8, +4.8
+     - 0
+     - 0
+     - 10,938, 10,940, 11,243 / 14,348

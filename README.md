@@ -6,96 +6,108 @@ the surviving quads per pixel against a 64-tile depth cache, and sends quads wit
 dispatch. The cache fills from and writes back to the GPU L2 over a 256-bit AXI4 master, with
 base-plus-delta compression. Configuration arrives on a daisy-chained register ring.
 
-The block is built flat as one level, `zrop`, on ASAP7 at 1.0 GHz, with ten SRAM macros.
+The block is built flat on ASAP7 with ten SRAM macros, at 1.0 GHz (level `zrop`, and `zrop_eco1`, its
+functional ECO) and at 1.1 GHz (level `zrop_1100`).
 
 ![Floorplan of the routed block: macros, cells by unit, clock root and pin sides](doc/layout.png)
 
 The picture shows the routed layout of release 1.0. ECO 1 changes it in place: 64 cells added in free sites
-and 38 removed, no other cell moved.
+and 38 removed, no other cell moved. The 1.1 GHz grade has a layout of its own on the same floorplan
+([picture](doc/layout_1100.png)).
 
-**Status of release 1.1: not signed off.** The block that goes to integration is the layout of ECO 1
-(`zrop_eco1`), made on the routed database of release 1.0. The sign-off command passes at both levels,
-`zrop` and `zrop_eco1` (SIGNOFF PASS on the record run R10 and under the release bars), and every project
-check passes on both layouts but one, which stands in `signoff/pending`: the layer RC correlation of
-requirement 4, with 38 of the 500 worst setup paths estimated more than 5% away from extraction on the ECO 1
-layout (largest +9.5%) and 62 on the 1.0 layout (largest +11.3%).
+**Status of release 1.2: not signed off.** Release 1.2 adds a second speed grade, `zrop_1100`: the block at
+1.1 GHz (0.908 ns) with the function of release 1.1, laid out anew on the 1.0 outline. The block keeps three
+levels, `zrop` (1.0 GHz, release 1.0), `zrop_eco1` (release 1.1, the layout that goes to integration for the
+1.0 GHz grade) and `zrop_1100`, and `make signoff` builds and signs off all three from a clean checkout. On the
+record run R13 the sign-off command passes at every level (SIGNOFF PASS), and every project check passes on
+every layout but one, which stands in `signoff/pending`: the layer RC correlation of requirement 4, now judged
+with a per-layer figure that can fail. It misses on every level: 12 of the 500 worst setup paths lie beyond
+5% of extraction on `zrop_1100` (largest +8.1%), 38 on `zrop_eco1` and 62 on `zrop`, and two to six layers
+beyond 5% on each.
 
 ## Targets and results
 
-Measured on run R10 (`runs/r10_eco1.rst`): a clean checkout of commit 30c428d built from an empty build
-folder with `make signoff SIGNOFF_FLAGS=--record`, which builds and signs off the 1.0 layout and then ECO 1
-with its own checks and views. The figures are those of the ECO 1 layout. Slow corner SS, 0.63 V, 100 C with
-5% OCV; hold also at FF. SRAM timing and power rest on typical-only models, so macro-path and power figures
-are estimates.
+Measured on run R13 (`runs/r13_record_and_release.rst`): a clean checkout of commit 20c85fe built from an
+empty build folder with `make signoff SIGNOFF_FLAGS=--record`, which builds and signs off the three levels
+with their own checks and views. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF. SRAM timing and
+power rest on typical-only models, so macro-path, power and IR figures are estimates. The 1.0 GHz figures are
+those of release 1.1's ECO 1 layout, which R13 rebuilt with the netlist and LEF of R10.
 
-| Target | Limit | Measured (ECO 1, R10) | Checked by |
-|---|---|---|---|
-| Setup, func mode at 1.0 GHz, 30 ps uncertainty | slack >= 0 | +70.7 ps (1.0: +104.7) | sign-off slack |
-| Hold, every corner, 8 ps uncertainty | slack >= 0 | +4.8 ps (FF) | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +4.62 ns, hold +4.8 ps | sign-off slack |
-| Core clock insertion delay, all sinks with macros | <= 350 ps | 335.1 ps | `scripts/clock_figures.tcl` |
-| Core clock skew | <= 80 ps | 31.1 ps | `scripts/clock_figures.tcl` |
-| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; port registers within 10.3 ps of the mean; timing models within budget | sign-off sdc, clocks; `make eco1-views-budgets` |
-| SLVT share of instances | <= 28% | 11.14% | `scripts/slvt_share.py` |
-| Static IR drop per rail | <= 3% | 0.88% (5.5 mV) | sign-off ir |
-| Power on the workload, SS | (reported) | 119.9 mW, macros at the specification's fixed figure | sign-off power |
-| HiZ macro enables per quad, bench workload | one read per quad and per allocation | 1.94 (1.0: 5.78) | bench macro enable check; probe in R10 |
-| Starting utilization | 52% | 51.95% | `scripts/check_floorplan.py` |
-| Outline (locked goal) | die <= 48,506 um2 | core 272.916 x 170.640 um, die 277.236 x 174.960 um (48,505 um2) | sign-off goals |
-| Signal layers M1 to M7, M8 and M9 power only | as stated | met | sign-off routing, floorplan check |
-| Hit throughput | 100% | 100% | bench workload |
-| Hit write latency | <= 9 cycles | 8 | bench workload |
-| Layer RC against extraction (requirement 4) | 500 worst paths and each layer within 5% | **38 of 500 paths beyond 5% (largest +9.5%, mean +2.5%)**; 1.0 layout 62 | `scripts/rc_correlation.py` |
-| Stage margins (requirement 5) | final slack no worse than each stage less its margin | met on the full run of 1.0: losses 151.3, 103.3, 41.4 ps against 180, 140, 70 ps | `scripts/stage_margins.py` |
-| ECO change (own goals) | as planned | 64 cells added, 38 removed, 0 resized, 0 moved, 247 nets rerouted (at most 310) | sign-off frozen, goals |
-| Equivalence | ECO netlist equal to the patched RTL | proved against the patched synthesis and the patched RTL | sign-off equiv, rtl |
-| DRC, LVS, router | clean | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.93% and 99.50%; 30 of 30 and 20 of 20 | sign-off coverage, mutants |
-| Own checks seen to fail | every check | 12 planted faults caught on 1.0, and a moved start cell on ECO 1 | sign-off faults |
-| Size | about 50,000 placed instances (plan) | **72,462 placed cells** (58,190 synthesized, 17,560 flops) | sign-off placement, size |
+| Target | Limit | 1.0 GHz, `zrop_eco1` (R13) | 1.1 GHz, `zrop_1100` (R13) | Checked by |
+|---|---|---|---|---|
+| Setup, func mode, 30 ps uncertainty | slack >= 0 | +70.7 ps at 1.0 ns (`zrop`: +104.7) | +63.4 ps at 0.908 ns | sign-off slack |
+| Hold, every corner, 8 ps uncertainty | slack >= 0 | +4.8 ps (FF) | +4.8 ps (FF) | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +4.62 ns | setup +4.64 ns | sign-off slack |
+| Core clock insertion delay, all sinks with macros | <= 350 ps | 335.1 ps | 319.2 ps | `scripts/clock_figures.tcl` |
+| Core clock skew | <= 80 ps | 31.1 ps | 29.7 ps | `scripts/clock_figures.tcl` |
+| Port registers from the mean clock arrival | 5% of the period | 10.4 ps (50 ps) | 11.1 ps (45.4 ps) | `scripts/clock_figures.tcl`, sign-off clocks |
+| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met, timing models within budget | met, timing models within budget (AXI early 1.0 ps) | sign-off sdc; `make eco1-views-budgets`, `make zrop_1100-views-budgets` |
+| SLVT share of instances | <= 28% | 11.14% | 19.98% | `scripts/slvt_share.py` |
+| Static IR drop per rail, macros at 8/6 and 8.8/6.6 mW | <= 3% | 0.88% (5.5 mV) | 1.64% (10.3 mV) | sign-off ir |
+| Power on the workload, SS | (reported) | 119.9 mW | 132.6 mW | sign-off power |
+| Starting utilization on the frozen outline | 52% | 51.95% | 52.00% | `scripts/check_floorplan.py` |
+| Outline (locked goal) | die <= 48,506 um2 | die 277.236 x 174.960 um (48,505 um2) | the same | sign-off goals |
+| Signal layers M1 to M7, M8 and M9 power only | as stated | met | met | sign-off routing, floorplan check |
+| Hit throughput | 100% | 100% | 100% | bench workload |
+| Hit write latency | <= 9 cycles | 8 | 8 | bench workload |
+| Stage margins (requirement 5) | final slack no worse than each stage less its margin | met on `zrop`: losses 151.3, 103.3, 41.4 ps against 180, 140, 70 | met: losses 158.5, 129.3, 35.2 ps against 180, 140, 70 | `scripts/stage_margins.py` |
+| Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **38 beyond 5%** (`zrop`: 62) | **12 beyond 5% (largest +8.1%)** | `scripts/rc_correlation.py` |
+| Layer RC against extraction, layers | each within 5% | **M2 to M7 beyond** (+8.6, +10.8, +5.2, -16.0, +20.5, +18.0%) | **M5 -22.4%, M6 +13.1% beyond; M2, M3, M4, M7 within** | `scripts/rc_correlation.py` |
+| Equivalence | netlist equal to the RTL | ECO netlist to the patched RTL | flow netlist to the patched RTL | sign-off equiv, rtl; CI |
+| DRC, LVS, router | clean | 0 violations, LVS pass, 0 router markers | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
+| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.93% and 99.50%; 30 of 30 and 20 of 20 | 99.93% and 99.50%; 30 of 30 and 20 of 20 | sign-off coverage, mutants |
+| Own checks seen to fail | every check | 12 planted faults on `zrop`, a moved start cell on ECO 1 | the layer RC fault | sign-off faults |
+| Size | about 50,000 placed instances (plan) | **72,462 placed cells** (58,190 synthesized, 17,560 flops) | **75,836 placed cells** (58,414 synthesized) | sign-off placement, size |
+
+The grade places about 3,400 more cells than ECO 1: repair works harder at the shorter period, and hold repair
+beside the macros puts its delay cells on more branches (run R11). The locked ceiling of 100,000 is twice the
+plan's estimate.
 
 ## Closed and open
 
-Closed in release 1.1:
+`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1: R13 rebuilt them from a clean checkout with
+the LEF and netlist hashes of R10, and both pass the sign-off command.
 
-- ECO 1 brings the RTL to the specification (`eco/eco1`): each quad reads its tile's HiZ word once, as it
-  moves from S1 to S2; no HiZ macro is enabled while the core reset is held; and when the pseudo-LRU way is not
-  eligible the victim is the other way of its pair, then the other pair in its own bit's order. The patched
-  bench checks every HiZ enable against the specification's table and drives the victim order in twelve
-  directed cases; it fails on the 1.0 RTL on each of the three departures. The change was made on the routed
-  database of 1.0 and proved equal to the patched RTL.
-- The hand-off SPEF is extracted by OpenRCX with the kit's rules and via resistance, as sign-off extracts the
-  block, and the timing models are written from it (`tools/README.rst`).
-- Fault inputs that the project writes stand in `tests/cases/`; releases are named by commit.
+Closed in release 1.2:
+
+- The level `zrop_1100` (`signoff/zrop_1100.toml` on the locked limits, its own SDC in `constraints/zrop_1100/`
+  and a flow overlay in `flow/zrop_1100/` that only it reads) passes the sign-off command, with the locked
+  bench at 0.908 ns on RTL and netlists, and every own check but the layer RC correlation.
+- The macro inputs of release 1.1 that the shorter period would break were listed before the level's flow was
+  changed: three HiZ enables of one class, which need no RTL patch (run R11). The level's hold repair moves
+  the hold delay of macro inputs onto the short branches into the pin.
+- The layer RC check's per-layer figure is now the pre-route estimate's own capacitance on each layer against
+  extraction, so it can fail, with a planted fault. Its diagnosis is corrected: global routing lays no more
+  wire than the router; the router's length report adds a gcell to every wire (`doc/flow.rst`, Layer values).
+- A fourth attempt at the path half, layer values fitted to what the estimate sees, is made on `zrop_1100`.
+  On one trial layout of the level the paths beyond 5% fell from 60 with the block's values to 45, the record
+  layout has 12, and on the 1.0 layout the comparison with values fitted so gives 8 against 62 (runs R11 and
+  R13). It would carry to `zrop`, which this release does not change, and the per-layer half stays missed.
+- CI runs the level's bench at its period, its flow through scan stitching, equivalence and early sign-off.
 
 Open:
 
-- **Layer RC correlation** (`signoff/pending`): 38 of 500 paths beyond 5% on the ECO 1 layout and 62 on the
-  1.0 layout. On the failing paths global routing lays wire 5 to 50% longer than the router, and long or
-  bundled nets have an extracted capacitance per micron up to 50% off their layers' mean, which one value
-  per layer can't follow. Three attempts: stock values, values fitted per layer, and the floorplan changes
-  of R07 with via resistance. The block is not signed off.
-- Size: 72,462 placed cells against the plan's 50,000 (locked ceiling 100,000). The plan counted 14,500 flops
-  and the RTL holds 17,560, most of them tag state and the in-flight table.
-- The bench judges macro enables in reset from the second held edge on, as section Macro enables of the
-  specification now states; the first edge of a reset still sees banks and staging buffers take the accesses
-  of the cycle before. The exact edge of an S1 read behind a stall is not visible at the ports, and a line
-  made ineligible only by a quad of the in-flight table is driven by one older section alone.
-- RTL assertions can fire in the first cycle of a two-state run from a random start, before the reset acts.
-  The bench, gate-level and mutant runs do not start that way.
-- The earliest rasterizer and AXI inputs keep 0.4 and 1.0 ps of their hold budget in the timing models at FF
-  (estimates on the macros' typical-only views).
+- **Layer RC correlation** (`signoff/pending`) on all three levels. The per-layer half misses because global
+  routing puts less wire on M5 and more on M6 and M7 than the router, which one value per layer can't follow.
+  The block is not signed off.
+- Size: each level places more cells than the plan's 50,000.
+- The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
+  RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
+  rasterizer and AXI inputs keep only a few ps of their hold budget in the timing models at FF (estimates).
+- The release run of R13 signed off `zrop_1100` alone under the release bars. `zrop` and `zrop_eco1` passed
+  the release bars in R10 and were not run under them again.
 
-The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch.
+The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch, and
+the 1.1 GHz grade uses ECO 1's patched RTL unchanged.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets |
+| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets, the 1.1 GHz grade |
 | `doc/interface.rst` | ZROP interface: ports, registers, ring protocol, resets, what happens when requests meet |
-| `doc/integration.rst` | ZROP integration notes: views, port timing, clock, resets, ring, power, keep-outs, the eight instances |
-| `doc/flow.rst` | Layout flow notes for the next block: stages, settings, how a block derives its own, checks, run times |
+| `doc/integration.rst` | ZROP integration notes: views, port timing, clock, resets, ring, power, keep-outs, the eight instances, the 1.1 GHz grade |
+| `doc/flow.rst` | Layout flow notes for the next block: stages, settings, derived levels, checks, run times |
 | `doc/design_review.rst` | Design review findings, their fixes and the tests that cover them |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -107,24 +119,55 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`, about 8 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants on the patched RTL, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, and the floorplan and scan check |
+| `make ci` | The test command (CI runs it through `.ci/run`, about 9 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns |
 | `make layout` | RTL to routed GDS of release 1.0 in `build/flow/final/` |
 | `make views` | Hand-off views of the 1.0 layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make eco1` | ECO 1: patched copies, synthesis of the patched RTL, the netlist change (`make eco1-patch`) and its layout on the 1.0 database in `build/eco1/layout/` |
 | `make eco1-views`, `make eco1-own-checks` | After `make eco1`: the hand-off views of the ECO 1 layout in `build/eco1/views/`, and the project's layout checks on it |
-| `make views-check`, `make views-budgets` (and `eco1-`) | Each view loaded once as integration reads it; timing models against the port budgets |
-| `make signoff` | From a clean build: layout, views, the whole sign-off of `zrop`, its own and view checks, then ECO 1, the sign-off of `zrop_eco1`, its own checks and views. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
+| `make zrop_1100-TARGET` | The block's `TARGET` for the 1.1 GHz grade in `build/zrop_1100/`: `zrop_1100-layout`, `-views`, `-own-checks`, `-views-check`, `-views-budgets`, `-ci` and the rest; `make zrop_1100-macro-inputs` lists the macro inputs of release 1.1 short of the new period |
+| `make views-check`, `make views-budgets` (and `eco1-`, `zrop_1100-`) | Each view loaded once as integration reads it; timing models against the port budgets |
+| `make signoff` | From a clean build: the three levels, each with its layout, views, whole sign-off, own checks and view checks. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
 | `make model` | The two Murphi models (outside CI; needs the Debian package rumur) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that CI and release runs start empty.
 
 ## Hand-off
 
-The block goes to chip integration as the views of the ECO 1 layout in `build/eco1/views/`: GDS, LEF abstract,
-netlist, Liberty and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The next
-block team takes the RTL, the constraints, the flow and technology scripts with their cell lists, margins and
-layer values, the ECO flow (`doc/flow.rst`, section Functional ECO), and the correlation and margin records
-(runs R07, R08 and R10).
+The 1.0 GHz grade goes to chip integration as the views of the ECO 1 layout in `build/eco1/views/`, and the
+1.1 GHz grade as those of `zrop_1100` in `build/zrop_1100/flow/views/`: GDS, LEF abstract, netlist, Liberty
+and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The next block team takes the
+RTL, the constraints, the flow and technology scripts with their cell lists, margins and layer values, the ECO
+flow and the derived-level pattern (`doc/flow.rst`), and the correlation and margin records (runs R07, R08,
+R10, R11 and R13).
+
+## Release 1.2
+
+Release 1.2 is the commit that holds this section; its build inputs are those of commit b7e0802. The record
+run R13 (`runs/r13_record_and_release.rst`) built commit 20c85fe from a clean checkout and an empty build
+folder: SIGNOFF PASS for `zrop` (29 passed), `zrop_eco1` (30 passed) and `zrop_1100` (29 passed), with the
+locked limits compared, and every own check and view check passing on the three layouts but the layer RC
+correlation. The release run took a clean checkout of b7e0802, which adds R13's `runs/signoff.csv` and one
+updated comment of the level's overlay, in R13's build folder: SIGNOFF PASS for `zrop_1100` under the release
+bars (30 passed, lock 3 of 3, record 17 of 17), its layout rebuilt with the same DEF, LEF and netlist. `zrop` and
+`zrop_eco1` were not run under the release bars again; they passed them in R10 and R13 rebuilt them with the
+hashes of releases 1.0 and 1.1. The block is released **not signed off**, with `rc_correlation` open in
+`signoff/pending`.
+
+The views of the 1.1 GHz grade in `build/zrop_1100/flow/views/` (sha256 from the release run; all but the GDS,
+whose stream carries its write time, equal those of the record run). The views of the 1.0 GHz grade are those of
+release 1.1 below, which R13 reproduced but for the GDS.
+
+| View | sha256 |
+|---|---|
+| `zrop.gds` | `472afeffadf6368c07351af23ddceddff995e68e3294e8caf3a5c158a9beda80` |
+| `zrop.lef` | `e8e8c00a9307ad3f5104781cf48a112fe8421233b60c2fed588b06e5a0b0299c` |
+| `zrop.v` | `cb20c9b283bae234a1e07727756b687211ec472339dd747188f1f063454aa746` |
+| `zrop_ss.lib` | `ccf3b16d4062373e10f7c46136a34e198192d5fb4734727e0d4c3cb830ed0352` |
+| `zrop_tt.lib` | `fbf12aab84a989ff196ce068e171917b08c37b0efdb488fcbc6ff30ae0c947c1` |
+| `zrop_ff.lib` | `f3cb3ddf17d891954f69b3c28685ff4c167206e44146daf4ed4212b43a90367e` |
+| `zrop_ss.spef`, `_tt`, `_ff` | `6a8e5073f293317c3d6f0fb33e5f1c88660a23213a082058b753bc1b1796018f` |
+| `zrop_func.sdc` | `75de0e6d3bb2fc42f756e8bb0fce66a2000e65affc48a1bc2499fddb58b3da53` |
+| `zrop_shift.sdc` | `b41fcc0f543688ebc803c31525c091e30e040e6693f743eb180bf8567a69ad48` |
 
 ## Release 1.1
 
