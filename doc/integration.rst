@@ -152,6 +152,13 @@ For balancing with the color back end, the spine sees ZROP as one sink with this
 budgets below count from the mean arrival, so any skew between the spine's arrival at the neighbours'
 registers and ZROP's mean arrival comes out of the external delay.
 
+Hold is thin. At FF the worst hold slack beyond the 8 ps uncertainty is 4.4 ps on the 1.0 layout and 4.8 ps
+on ECO 1, from ``rast_x[0]`` into its port register, and 4.8 ps on ``zrop_1100``, on a scan path between two
+tag lines (run R13). The block was timed with ``clk`` driven by ``BUFx2_ASAP7_75t_R``. In the chip the
+spine's slew at ``clk`` shifts the arrivals inside the tree a little, and that shift has not been measured, so
+chip timing should check hold at FF flat, on the block's netlist and SPEF, and not through the timing models
+alone.
+
 
 Port budgets
 ============
