@@ -120,3 +120,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,938, 10,940, 11,243 / 14,348
+   * - R14 release run of three levels
+     - sign-off of every level under the release bars, own and view checks, on R13's layouts
+     - +104.7 (1.0), +70.7 (ECO), +63.4 (1.1 GHz)
+     - 0
+     - +4.4, +4.8, +4.8
+     - 0
+     - 0
+     - 10,938, 10,940, 11,243 / 14,348

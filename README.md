@@ -19,9 +19,9 @@ and 38 removed, no other cell moved. The 1.1 GHz grade has a layout of its own o
 1.1 GHz (0.908 ns) with the function of release 1.1, laid out anew on the 1.0 outline. The block keeps three
 levels, `zrop` (1.0 GHz, release 1.0), `zrop_eco1` (release 1.1, the layout that goes to integration for the
 1.0 GHz grade) and `zrop_1100`, and `make signoff` builds and signs off all three from a clean checkout. On the
-record run R13 the sign-off command passes at every level (SIGNOFF PASS), and every project check passes on
-every layout but one, which stands in `signoff/pending`: the layer RC correlation of requirement 4, now judged
-with a per-layer figure that can fail. It misses on every level: 12 of the 500 worst setup paths lie beyond
+record run R13 and the release run R14 the sign-off command passes at every level (SIGNOFF PASS), and every
+project check passes on every layout but one, which stands in `signoff/pending`: the layer RC correlation of
+requirement 4, now judged with a per-layer figure that can fail. It misses on every level: 12 of the 500 worst setup paths lie beyond
 5% of extraction on `zrop_1100` (largest +8.1%), 38 on `zrop_eco1` and 62 on `zrop`, and two to six layers
 beyond 5% on each.
 
@@ -66,7 +66,7 @@ plan's estimate.
 ## Closed and open
 
 `zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1: R13 rebuilt them from a clean checkout with
-the LEF and netlist hashes of R10, and both pass the sign-off command.
+the LEF and netlist hashes of R10, and both pass the sign-off command, under the release bars in R14.
 
 Closed in release 1.2:
 
@@ -94,8 +94,8 @@ Open:
 - The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
   RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
   rasterizer and AXI inputs keep only a few ps of their hold budget in the timing models at FF (estimates).
-- The release run of R13 signed off `zrop_1100` alone under the release bars. `zrop` and `zrop_eco1` passed
-  the release bars in R10 and were not run under them again.
+- Hold slack at FF is 4.4 to 4.8 ps beyond the 8 ps uncertainty on every level. How far the chip's clock slew
+  at `clk` moves it has not been measured; the integration notes ask for flat hold timing at FF on the chip.
 
 The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch, and
 the 1.1 GHz grade uses ECO 1's patched RTL unchanged.
@@ -148,14 +148,16 @@ folder: SIGNOFF PASS for `zrop` (29 passed), `zrop_eco1` (30 passed) and `zrop_1
 locked limits compared, and every own check and view check passing on the three layouts but the layer RC
 correlation. The release run took a clean checkout of b7e0802, which adds R13's `runs/signoff.csv` and one
 updated comment of the level's overlay, in R13's build folder: SIGNOFF PASS for `zrop_1100` under the release
-bars (30 passed, lock 3 of 3, record 17 of 17), its layout rebuilt with the same DEF, LEF and netlist. `zrop` and
-`zrop_eco1` were not run under the release bars again; they passed them in R10 and R13 rebuilt them with the
-hashes of releases 1.0 and 1.1. The block is released **not signed off**, with `rc_correlation` open in
-`signoff/pending`.
+bars (30 passed, lock 3 of 3, record 17 of 17), its layout rebuilt with the same DEF, LEF and netlist. The
+release run R14 (`runs/r14_release.rst`) then took a clean checkout of commit 9181474, whose build inputs are
+those of b7e0802, in a copy of R13's build folder and ran `make signoff SIGNOFF_FLAGS=--release` on all three
+levels: SIGNOFF PASS for `zrop` (30 passed, lock 3 of 3, record 17 of 17), `zrop_eco1` (31 passed, lock 2 of
+2, record 17 of 17) and `zrop_1100` (30 passed, lock 3 of 3, record 17 of 17), with the own checks and view checks as on
+R13. The block is released **not signed off**, with `rc_correlation` open in `signoff/pending`.
 
-The views of the 1.1 GHz grade in `build/zrop_1100/flow/views/` (sha256 from the release run; all but the GDS,
-whose stream carries its write time, equal those of the record run). The views of the 1.0 GHz grade are those of
-release 1.1 below, which R13 reproduced but for the GDS.
+The views of the 1.1 GHz grade in `build/zrop_1100/flow/views/` (sha256 from the release run of b7e0802, which
+R14 kept unchanged; all but the GDS, whose stream carries its write time, equal those of the record run). The
+views of the 1.0 GHz grade are those of release 1.1 below, which R13 and R14 reproduced but for the GDS.
 
 | View | sha256 |
 |---|---|
