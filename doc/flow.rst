@@ -240,7 +240,9 @@ of a crowded port strip. The floorplan changes that R07 made at those structures
 effect, which took the paths beyond 5% from 135 on R05 to between 38 and 67 on later layouts.
 
 Values fitted on ``zrop`` take it from 62 paths beyond 5% (largest +11.31%) to 8 when the comparison is run
-again on that layout, and ``zrop_eco1`` from 38 to 5. On a new layout of ``zrop_1100`` the level's values (the
+again on that layout, and ``zrop_eco1`` from 38 to 5. Both figures are in-sample, since the values were
+fitted on the layout that they are judged on, and say nothing of what the values give on a new layout of the
+block. On a new layout of ``zrop_1100`` the level's values (the
 fitted ones with capacitance times 0.9302) gave 45 paths beyond 5% (largest +13.15%) against 60 with the
 block's values, with the total within 0.06% but M3, M5 and M6 beyond 5% (run R11). Values read better on the
 layout that they were fitted on, so only a new layout tells what they are worth. The router's own estimate

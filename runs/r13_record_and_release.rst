@@ -119,8 +119,9 @@ Layer RC, fourth attempt
 
 The level's values, fitted to what the estimate sees on the 1.0 layout, leave 12 paths beyond 5% on the
 grade's own layout, against 62 and 38 on the two 1.0 GHz layouts with the block's values; R11 showed 60 on a
-trial layout of the grade with the block's values and 45 with these. The same values would carry to ``zrop``,
-where the comparison gives 8 paths beyond 5% on the 1.0 layout, but ``zrop`` is not changed by this release.
+trial layout of the grade with the block's values and 45 with these. On the 1.0 layout the comparison with
+these values gives 8 paths beyond 5%, but the values were fitted on that layout, so the figure is in-sample and
+does not show what they would give on a new layout of ``zrop``.
 The per-layer half misses on every layout, because global routing puts less wire on M5 and more on M6 and M7
 than the router. That is a difference of layer assignment, which one value per layer cannot follow, so the
 row stays in ``signoff/pending`` with this run's figures.

@@ -80,9 +80,10 @@ Closed in release 1.2:
   extraction, so it can fail, with a planted fault. Its diagnosis is corrected: global routing lays no more
   wire than the router; the router's length report adds a gcell to every wire (`doc/flow.rst`, Layer values).
 - A fourth attempt at the path half, layer values fitted to what the estimate sees, is made on `zrop_1100`.
-  On one trial layout of the level the paths beyond 5% fell from 60 with the block's values to 45, the record
-  layout has 12, and on the 1.0 layout the comparison with values fitted so gives 8 against 62 (runs R11 and
-  R13). It would carry to `zrop`, which this release does not change, and the per-layer half stays missed.
+  On one trial layout of the level the paths beyond 5% fell from 60 with the block's values to 45, and the
+  record layout has 12 (runs R11 and R13). The values came from the 1.0 layout, so a comparison on that layout
+  (8 paths against 62) is in-sample and does not show that they would carry to `zrop`. The per-layer half
+  stays missed.
 - CI runs the level's bench at its period, its flow through scan stitching, equivalence and early sign-off.
 
 Open:
