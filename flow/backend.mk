@@ -182,6 +182,18 @@ rc-correlation-again:
 	  --pnr "$(PNR)" --work $(FLOW_DIR)/rc_correlation --report $(FLOW_DIR)/reports/rc_correlation_again.txt \
 	  $(RC_KEPT) $(RC_JUDGE)
 
+# Where the misses come from, on the check's kept work folder: each failing path's error split into wire
+# length, layer and capacitance per um, and each layer's routed wire split by the global route that the
+# router followed.
+RC_GLOBAL_DB ?= $(FLOW_DIR)/12_global_route.odb
+
+.PHONY: rc-diagnosis
+rc-diagnosis:
+	$(PYTHON) scripts/rc_diagnosis.py --def $(FINAL_DIR)/$(FLOW_DESIGN).def --work $(FLOW_DIR)/rc_correlation \
+	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
+	  --global-db $(RC_GLOBAL_DB) \
+	  --pnr "$(PNR)" --report $(FLOW_DIR)/reports/rc_diagnosis.txt
+
 # ECO
 # A round of repair on the final routed database for the misses that remain; it writes a layout of
 # its own beside the final one.

@@ -109,6 +109,14 @@ eco1-own-checks: $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).gds
 	    --work $(ECO1_DIR)/rc_correlation --report $(ECO1_REPORTS)/rc_correlation.txt || failed=1; \
 	  exit $$failed
 
+# The layer RC diagnosis on the ECO's layout, whose database keeps the global routes that the ECO's router
+# followed.
+.PHONY: eco1-rc-diagnosis
+eco1-rc-diagnosis:
+	$(PYTHON) scripts/rc_diagnosis.py --def $(ECO1_FINAL).def --work $(ECO1_DIR)/rc_correlation \
+	  --settings flow/settings.tcl --tech $(FLOW_TECH) --sdc $(FLOW_SDC) --global-db $(ECO1_FINAL).odb --pnr "$(PNR)" \
+	  --report $(ECO1_REPORTS)/rc_diagnosis.txt
+
 # FUNCTION OF THE PATCHED RTL
 # The patched bench on the patched RTL, with coverage and mutants, as sign-off judges them.
 .PHONY: eco1-mutants
