@@ -209,3 +209,46 @@ run of the level.
        ``zrop_eco1`` and ``zrop_1100`` (ZROP specification, section Speed grade zrop_1100, Layer RC
        correlation). A miss is listed.
      - Per-layer check with its fault ``layer_rc_value_off``, figures of every level in run R13
+   * - DR-18
+     - The paths still beyond 5% were put down to long nets whose extracted capacitance per um is well under
+       their layer's mean. If that alone explains them, matching the global route's layers to the router's
+       cannot pass the path half, and every level would be laid out again for nothing.
+     - high
+     - Diagnosis first, on the released layouts with no new layout: each failing path timed again on estimates
+       that lose the length, layer, value or capacitance-per-um part of every net's error. The misses are
+       capacitance alone, carried by the wire that the estimate adds to its global routes and by the nets' own
+       capacitance per um, and not by layer assignment.
+     - ``make rc-diagnosis`` on the three layouts in run R16
+   * - DR-19
+     - Global routing capacity per layer can chase itself when the router leaves its guides' layers at a fixed
+       rate, and M2's shortfall may be pin access inside gcells, which no capacity reaches.
+     - high
+     - Each layer's routed wire split first into wire on its guide's layer, moved wire and pin access. The
+       router moves about 40% of the wire, pin access is under 1,000 um a layer, and capacity trials stopped
+       when a round moved no ratio by more than about two points. Clock trunk kept on M6 and M7, setup at
+       1.1 GHz judged first.
+     - Trials T1, T3 and T4 of run R16, with the layer table and setup of each
+   * - DR-20
+     - Laying out ``zrop`` again changes the base of ECO 1, whose ``[frozen]`` names and goals would no longer
+       match.
+     - high
+     - The base changes only when requirement 4 closes on a trial of ``zrop``, and ECO 1 then stays a script
+       on the new base with its change, exceptions and goals derived again. No trial closed, so the base is
+       release 1.0's.
+     - Run R16 (no carry), ``zrop_eco1`` sign-off with its frozen and goals items in runs R15 and R17
+   * - DR-21
+     - The carry rule compared with 8 paths beyond 5% on the 1.0 layout, a figure in-sample to values fitted
+       on that layout, judged on ``zrop`` alone.
+     - medium
+     - Baselines are the released figures (62, 38 and 12 paths and each level's layers), only figures judged on
+       a layout other than the one that values or settings came from count, and a fix carries only when every
+       level meets every target. The in-sample claim is corrected in the README, R13 and the flow notes.
+     - Baselines and trials in run R16
+   * - DR-22
+     - The stage margins were measured with an estimate 7% over extraction, so a closer estimate would move
+       each stage's slack.
+     - medium
+     - Margins set again from a level's last trial when its settings change, and the global route's loss put
+       beside the 5% of requirement 4. No level changed, so the margins stand, and the global route stage lost
+       41.4 ps on ``zrop`` and 35.2 ps on ``zrop_1100`` against 38 and 36 ps of 5%.
+     - Stage margin check in runs R15 and R17

@@ -212,42 +212,59 @@ the added delay between longer wire and capacitance per micron counts that paddi
 Diagnosis on this block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-On this block the gap was capacitance and not resistance (run record R07, Layer RC: where the estimate parts,
-sections Diagnosis and Left open). R07 put about half of it to global routing laying nets 5 to 50% longer than
-the router and found about 7% more wire over all nets. Both figures came from the padded length report: over
-the signal nets of ``zrop`` it gives 897,482 um, against 748,503 um routed. The global route's own wire is 2%
-shorter than the router's, with 33 gcell edges over their adjusted capacity, so global routing takes no
-detours of note. The estimate's 7% excess over extraction lies instead in the capacitance per micron of its
-own wire, 0.97 to 1.17 times the layer's value, and layer assignment differs as well. On ``zrop`` with the
-block's values:
+``make rc-diagnosis`` (``scripts/rc_diagnosis.py``, also ``eco1-rc-diagnosis`` and ``zrop_1100-rc-diagnosis``)
+works on the check's kept work folder. It splits each net's capacitance error into the wire of the estimate's
+global route against the router's, the wire that the estimate adds to its global route, the estimate's layers
+against the router's, the flow's value against the layout's extracted mean, and the net's own capacitance per
+um against that mean. It then times the check's paths again on estimates that lose one part or several, and
+splits each layer's routed wire by what the global route that the router followed held in the same gcell.
 
-=====  ==================================  =======================================
-Layer  Global-route wire, routed = 1       Estimated capacitance against extracted
-=====  ==================================  =======================================
-M2     0.86                                +8.65%
-M3     1.05                                +10.78%
-M4     0.98                                +5.42%
-M5     0.83                                -15.91%
-M6     1.04                                +20.26%
-M7     1.19                                +17.72%
-All    0.98                                +7.22%
-=====  ==================================  =======================================
+On the three released layouts (run R16) the misses are capacitance alone: with each net's extracted
+capacitance the estimate puts every path within 4.1% of extraction. Two parts carry them, and layer
+assignment is not one of them:
 
-One value per layer cannot follow the shift of wire from M5 to M7, so the per-layer half misses on every
-layout so far. The other half of R07's diagnosis stands: nets whose extracted capacitance per micron lies well
-under their layer's mean (0.12 to 0.14 fF/um on long M6 and M7 nets, against 0.17 to 0.18), such as the wires
-of a crowded port strip. The floorplan changes that R07 made at those structures stand on their measured
-effect, which took the paths beyond 5% from 135 on R05 to between 38 and 67 on later layouts.
+- The estimate lays 9% more wire than its own global route, while that global route lays 1% less than the
+  router. The parasitics estimate adds the wire when it builds its trees on the global routes, most of it on
+  M2 (26%) and M6 (17%).
+- Long nets have an extracted capacitance per um well under their layer's mean (0.12 to 0.15 fF/um on M6 and
+  M7, against 0.17 to 0.19), such as the wires of a crowded port strip.
+
+Without the added wire 34 paths of ``zrop`` stay beyond 5%, and without the nets' own capacitance per um 18,
+so one value per layer, even with one common factor, cannot pass the path half on this block. The estimate
+with the router's layers is worse on every level. The earlier reading of R07, that global routing lays the
+failing nets 5 to 50% longer, came from the router's padded length report, and the 7% excess of the estimate
+is the added wire. On ``zrop`` with the block's values:
+
+=====  =============================  =========================  ================================
+Layer  Global route, routed wire = 1  Estimate, routed wire = 1  Estimated capacitance, extracted
+=====  =============================  =========================  ================================
+M2     0.88                           1.09                       +8.65%
+M3     1.06                           1.12                       +10.78%
+M4     0.98                           1.06                       +5.42%
+M5     0.84                           0.86                       -15.91%
+M6     1.04                           1.21                       +20.26%
+M7     1.24                           1.23                       +17.72%
+All    0.99                           1.08                       +7.22%
+=====  =============================  =========================  ================================
+
+M5 and M7 miss by the global route's layer use and M2 and M6 by the added wire. The router lays about 40% of
+the wire in gcells where its global route had the net on another layer only, in both directions, and routing
+without timing leaves that share and M5 as they are. Global routing capacity per layer moved the global route by under three
+points and M5 not at all, while taking capacity from M7 cost 31 ps of setup on the AXI inputs at 1.1 GHz
+(R16, trials T3 and T4). An estimate from gcell centres moves the added wire to M2 and was worse.
+
+The floorplan changes that R07 made at the crowded structures stand on their measured effect, which took the
+paths beyond 5% from 135 on R05 to between 38 and 67 on later layouts. On layouts of one placement the count
+spreads by a factor of four (4 to 16 over four layouts of ``zrop_1100`` in R16), so a single layout does not
+show a change of a few paths.
 
 Values fitted on ``zrop`` take it from 62 paths beyond 5% (largest +11.31%) to 8 when the comparison is run
 again on that layout, and ``zrop_eco1`` from 38 to 5. Both figures are in-sample, since the values were
 fitted on the layout that they are judged on, and say nothing of what the values give on a new layout of the
-block. On a new layout of ``zrop_1100`` the level's values (the
-fitted ones with capacitance times 0.9302) gave 45 paths beyond 5% (largest +13.15%) against 60 with the
-block's values, with the total within 0.06% but M3, M5 and M6 beyond 5% (run R11). Values read better on the
-layout that they were fitted on, so only a new layout tells what they are worth. The router's own estimate
-from the kit's extraction rules gave 61 paths beyond 5% on that new layout, which is worse.
-
+block. On a new layout of ``zrop_1100`` the level's values (the fitted ones with capacitance times 0.9302)
+gave 45 paths beyond 5% (run R11), and 12 on the release layout (R13), against 60 with the block's values on
+the first. The factor takes out most of the added wire on average. The router's own estimate from the kit's
+extraction rules gave 61 paths beyond 5% on that new layout, which is worse.
 
 Derived levels
 ==============

@@ -1008,9 +1008,11 @@ values, which gives the estimate that the flow works with before routing. The la
   (from the launching pin or input port to the endpoint), estimated on the check's global routes with the
   flow's layer values, must lie within 5% of the same path's delay on the extraction.
 - In the per-layer half, each layer's figure is the estimate's own wire capacitance on that layer over the
-  signal nets, that is the global-route wire on the layer priced at the flow's value for it, as the estimate's
+  signal nets, that is the estimate's wire on the layer priced at the flow's value for it, as the estimate's
   parasitics give it. It must lie within 5% of the total wire capacitance that the extraction puts on that
-  layer over the same nets.
+  layer over the same nets. The estimate's wire is not the global route's. Its parasitics add about 9% to
+  the wire of the global routes, most of it on M2 and M6, and the layers of the added wire are the
+  estimate's own.
 
 The per-layer figure of the check up to release 1.1 multiplied the flow's values by the router's own segment
 lengths. The values had been fitted to those lengths, so that figure could not fail. The router's report of
@@ -1019,13 +1021,22 @@ either half under this definition is listed as a miss with its figures.
 
 This level's layer values are those fitted on the routed ``zrop`` layout, with every layer's capacitance
 multiplied by 0.9302 (``flow/zrop_1100/layer_rc.tcl``, written by ``scripts/rc_correlation.py``). Synthesis
-of the level reads them too. The global routes of the estimate lay no more wire than the router, so its excess
-over extraction lies in the capacitance that it gives a micron of its own wire, and the factor takes the
-estimate's total on the global routes to the extracted total. Stock values, values fitted per layer to the
-routed wire and the floorplan changes of run R07 were the first three attempts at the rule. These values are
-the fourth, and the first fitted to the estimate's own wire. Single layers can still miss while the total
-meets extraction, because global routing puts less wire on M5 and more on M7 than the router does, which one
-value per layer cannot follow.
+of the level reads them too. The global routes lay 1% less wire than the router, and the estimate's excess
+over extraction is the wire that its parasitics add to them, which the factor takes out of the total. Stock
+values, values fitted per layer to the routed wire and the floorplan changes of run R07 were the first three
+attempts at the rule. These values are the fourth, and the first fitted to the estimate's own wire.
+
+What limits the estimate on this block was measured on the three released layouts (run R16). With each
+net's extracted capacitance in it, the estimate puts every one of the 500 paths within 4.1% of extraction,
+so the misses are capacitance alone. They come from the wire that the estimate adds to its global routes and
+from long nets whose own capacitance per um lies well under their layer's mean, and each of the two alone
+leaves paths beyond 5%. One value per layer, with one common factor, therefore cannot pass the path half. The
+per-layer half misses on M2 and M6 by the added wire, and on M5 and M7 because the router lays more wire on
+M5 and less on M7 than its global route. The router puts about 40% of the wire on other layers than its
+global route in the same gcell, in both directions. Global routing capacity per layer moved no layer ratio by
+more than three points, and routing without timing left M5 where it was and took M7 further off (the fifth
+attempt, trials of run R16). A miss under
+this definition stays listed with its figures.
 
 No spare cells
 --------------

@@ -128,3 +128,19 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0
      - 0
      - 10,938, 10,940, 11,243 / 14,348
+   * - R15 record run, release 1.3
+     - every level from a clean checkout and an empty build folder, sign-off, own and view checks
+     - +104.7 (1.0), +70.7 (ECO), +63.4 (1.1 GHz)
+     - 0
+     - +4.4, +4.8, +4.8
+     - 0
+     - 0
+     - 10,938, 10,940, 11,243 / 14,348
+   * - R16 layer RC diagnosis and layer trials
+     - diagnosis on R15's layouts; trials of ``zrop_1100`` routed, setup on OpenRCX extraction
+     - +62.7 (release layout), +35.3, +31.4, +48.9 (T1, T3, T4)
+     - 0
+     - +6.4, +4.3, +4.0, +6.7 (router's extraction)
+     - 0 short of tracks (54, 54, 375, 46 edges over adjusted capacity)
+     - 0 on T1 and T4, not kept on T3
+     - 11,243 / 14,348 (release layout)

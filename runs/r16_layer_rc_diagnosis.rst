@@ -144,8 +144,8 @@ own control of the estimate, on the kept release layouts, with no new layout): t
 ``zrop``, the added wire moved to M2 (+60% on ``zrop``, +46% on ``zrop_1100``) and 221 paths of ``zrop`` went
 beyond 5%, so it was dropped.
 
-- T1 asked whether the router moves wire by slack. It does not: without timing the moved share and every
-  ratio stayed where they were, and setup lost 27 ps.
+- T1 asked whether the router moves wire by slack. It does not: without timing the moved share stayed at
+  54% on M5 and M5's ratio where it was, M7's grew from 1.17 to 1.23, and setup lost 27 ps.
 - T3 took capacity from M7, M6 and M3 and gave it to M2 and M5. The global route moved by under three points
   on any layer, M5 not at all, and setup lost 31 ps on the AXI write data inputs (``axi_wready`` to
   ``u_axi/axi_wdata[191]``), which the rule for a long north-south or AXI net judges first. Dropped.

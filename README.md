@@ -15,25 +15,26 @@ The picture shows the routed layout of release 1.0. ECO 1 changes it in place: 6
 and 38 removed, no other cell moved. The 1.1 GHz grade has a layout of its own on the same floorplan
 ([picture](doc/layout_1100.png)).
 
-**Status of release 1.2: not signed off.** Release 1.2 adds a second speed grade, `zrop_1100`: the block at
-1.1 GHz (0.908 ns) with the function of release 1.1, laid out anew on the 1.0 outline. The block keeps three
-levels, `zrop` (1.0 GHz, release 1.0), `zrop_eco1` (release 1.1, the layout that goes to integration for the
-1.0 GHz grade) and `zrop_1100`, and `make signoff` builds and signs off all three from a clean checkout. On the
-record run R13 and the release run R14 the sign-off command passes at every level (SIGNOFF PASS), and every
-project check passes on every layout but one, which stands in `signoff/pending`: the layer RC correlation of
-requirement 4, now judged with a per-layer figure that can fail. It misses on every level: 12 of the 500 worst setup paths lie beyond
-5% of extraction on `zrop_1100` (largest +8.1%), 38 on `zrop_eco1` and 62 on `zrop`, and two to six layers
-beyond 5% on each.
+**Status of release 1.3: not signed off.** Release 1.3 changes no layout. It adds the diagnosis of the layer RC
+misses and its trials (run R16, `make rc-diagnosis`), and the record run R15 and release run R17, each from a
+clean checkout and an empty build folder. The block keeps three levels, `zrop` (1.0 GHz, release 1.0),
+`zrop_eco1` (release 1.1, the layout that goes to integration for the 1.0 GHz grade) and `zrop_1100` (1.1 GHz,
+release 1.2), and `make signoff` builds and signs off all three from a clean checkout. On R15 and R17 the
+sign-off command passes at every level (SIGNOFF PASS), and every project check passes on every layout but one,
+which stands in `signoff/pending`: the layer RC correlation of requirement 4. It misses on every level: 12 of
+the 500 worst setup paths lie beyond 5% of extraction on `zrop_1100` (largest +8.1%), 38 on `zrop_eco1` and 62
+on `zrop`, and two to six layers beyond 5% on each.
 
 ## Targets and results
 
-Measured on run R13 (`runs/r13_record_and_release.rst`): a clean checkout of commit 20c85fe built from an
+Measured on the record run R15 (`runs/r15_record_run.rst`): a clean checkout of commit ea67bfe built from an
 empty build folder with `make signoff SIGNOFF_FLAGS=--record`, which builds and signs off the three levels
-with their own checks and views. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF. SRAM timing and
-power rest on typical-only models, so macro-path, power and IR figures are estimates. The 1.0 GHz figures are
-those of release 1.1's ECO 1 layout, which R13 rebuilt with the netlist and LEF of R10.
+with their own checks and views. Every figure equals that of R13, release 1.2. Slow corner SS, 0.63 V,
+100 C with 5% OCV; hold also at FF. SRAM timing and power rest on typical-only models, so macro-path, power
+and IR figures are estimates. The 1.0 GHz figures are
+those of release 1.1's ECO 1 layout, which R15 rebuilt with the netlist and LEF of R10.
 
-| Target | Limit | 1.0 GHz, `zrop_eco1` (R13) | 1.1 GHz, `zrop_1100` (R13) | Checked by |
+| Target | Limit | 1.0 GHz, `zrop_eco1` (R15) | 1.1 GHz, `zrop_1100` (R15) | Checked by |
 |---|---|---|---|---|
 | Setup, func mode, 30 ps uncertainty | slack >= 0 | +70.7 ps at 1.0 ns (`zrop`: +104.7) | +63.4 ps at 0.908 ns | sign-off slack |
 | Hold, every corner, 8 ps uncertainty | slack >= 0 | +4.8 ps (FF) | +4.8 ps (FF) | sign-off slack |
@@ -65,8 +66,24 @@ plan's estimate.
 
 ## Closed and open
 
-`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1: R13 rebuilt them from a clean checkout with
-the LEF and netlist hashes of R10, and both pass the sign-off command, under the release bars in R14.
+`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1, and `zrop_1100` from release 1.2: R15
+rebuilt them from a clean checkout with the view hashes of those releases but the GDS, and all three pass the
+sign-off command, under the release bars in R17.
+
+Closed in release 1.3:
+
+- The layer RC misses are diagnosed on the three released layouts, with no new layout (run R16,
+  `doc/flow.rst`, Layer values). They are capacitance alone. The wire that the pre-route estimate adds to its
+  global routes (9%, most of it on M2 and M6) and long nets whose extracted capacitance per um lies well under
+  their layer's mean carry the path half, and each alone leaves paths beyond 5%, so one value per layer cannot
+  pass it. Layer assignment does not carry the paths. It carries the M5 and M7 misses of the per-layer half,
+  because the router lays about 40% of the wire on other layers than its global route.
+- The fifth attempt, layer assignment on trials of `zrop_1100`: routing without timing, an estimate from
+  gcell centres and two rounds of global routing capacity per layer. None moved M5, the one that cost least
+  lost 14 ps of setup at 1.1 GHz, and the rounds stopped. No trial met the rule for carrying a fix into the
+  flow, so no level changed.
+- The claim that values fitted on the 1.0 layout would carry to `zrop` rested on an in-sample figure (8 paths)
+  and is corrected in the README, R13 and the flow notes.
 
 Closed in release 1.2:
 
@@ -88,9 +105,10 @@ Closed in release 1.2:
 
 Open:
 
-- **Layer RC correlation** (`signoff/pending`) on all three levels. The per-layer half misses because global
-  routing puts less wire on M5 and more on M6 and M7 than the router, which one value per layer can't follow.
-  The block is not signed off.
+- **Layer RC correlation** (`signoff/pending`) on all three levels, after five attempts. The path half needs
+  an estimate that lays the router's length and follows each net's own capacitance per um, and the per-layer
+  half misses on the estimate's added wire (M2, M6) and the router's layer use (M5, M7). The block is not
+  signed off.
 - Size: each level places more cells than the plan's 50,000.
 - The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
   RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
@@ -128,6 +146,7 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 | `make zrop_1100-TARGET` | The block's `TARGET` for the 1.1 GHz grade in `build/zrop_1100/`: `zrop_1100-layout`, `-views`, `-own-checks`, `-views-check`, `-views-budgets`, `-ci` and the rest; `make zrop_1100-macro-inputs` lists the macro inputs of release 1.1 short of the new period |
 | `make views-check`, `make views-budgets` (and `eco1-`, `zrop_1100-`) | Each view loaded once as integration reads it; timing models against the port budgets |
 | `make signoff` | From a clean build: the three levels, each with its layout, views, whole sign-off, own checks and view checks. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
+| `make rc-diagnosis` (and `eco1-`, `zrop_1100-`) | After the layer RC check: its failing paths timed again on estimates that lose parts of each net's capacitance error, and each layer's routed wire split by the global route that the router followed |
 | `make model` | The two Murphi models (outside CI; needs the Debian package rumur) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that CI and release runs start empty.
@@ -140,6 +159,18 @@ and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). 
 RTL, the constraints, the flow and technology scripts with their cell lists, margins and layer values, the ECO
 flow and the derived-level pattern (`doc/flow.rst`), and the correlation and margin records (runs R07, R08,
 R10, R11 and R13).
+
+## Release 1.3
+
+Release 1.3 is the commit that holds this section; its build inputs are those of release 1.2, as in commit
+ea67bfe. The record run R15 (`runs/r15_record_run.rst`) built ea67bfe from a clean checkout and an empty build
+folder: SIGNOFF PASS for `zrop` (29 passed), `zrop_eco1` (30 passed) and `zrop_1100` (29 passed), with the
+locked limits compared, every figure of `runs/signoff.csv` as in R13, and every own check and view check
+passing on the three layouts but the layer RC correlation. RELEASE_RUN_TEXT The block is released **not
+signed off**, with `rc_correlation` open in `signoff/pending`.
+
+The views of every level hash as in releases 1.0 (LEF and netlist of `zrop`), 1.1 (`zrop_eco1`) and 1.2
+(`zrop_1100`) below, but the GDS, whose stream carries its write time.
 
 ## Release 1.2
 
