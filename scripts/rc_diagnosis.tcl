@@ -3,9 +3,6 @@ set step $::env(DIAGNOSIS_STEP)
 # GLOBAL ROUTES THAT THE ROUTER FOLLOWED
 if {$step eq "segments"} {
   read_db $::env(DIAGNOSIS_DB)
-  if {![grt::have_routes_in_db]} {
-    error "$::env(DIAGNOSIS_DB) holds no global routes"
-  }
   write_global_route_segments $::env(DIAGNOSIS_SEGMENTS)
   exit
 }
