@@ -144,3 +144,11 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0 short of tracks (54, 54, 375, 46 edges over adjusted capacity)
      - 0 on T1 and T4, not kept on T3
      - 11,243 / 14,348 (release layout)
+   * - R17 release run, release 1.3
+     - every level from a clean checkout and an empty build folder under the release bars, own and view checks
+     - +104.7 (1.0), +70.7 (ECO), +63.4 (1.1 GHz)
+     - 0
+     - +4.4, +4.8, +4.8
+     - 0
+     - 0
+     - 10,938, 10,940, 11,243 / 14,348

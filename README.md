@@ -166,8 +166,10 @@ Release 1.3 is the commit that holds this section; its build inputs are those of
 ea67bfe. The record run R15 (`runs/r15_record_run.rst`) built ea67bfe from a clean checkout and an empty build
 folder: SIGNOFF PASS for `zrop` (29 passed), `zrop_eco1` (30 passed) and `zrop_1100` (29 passed), with the
 locked limits compared, every figure of `runs/signoff.csv` as in R13, and every own check and view check
-passing on the three layouts but the layer RC correlation. The release run R17 takes a clean checkout of commit 70c21df, whose build inputs are those of ea67bfe,
-in an empty build folder with `make signoff SIGNOFF_FLAGS=--release`. The block is released **not
+passing on the three layouts but the layer RC correlation. The release run R17 (`runs/r17_release.rst`) took a clean checkout of commit 70c21df, whose build inputs are
+those of ea67bfe, in an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release` (107 minutes):
+SIGNOFF PASS for `zrop` (30 passed), `zrop_eco1` (31 passed) and `zrop_1100` (30 passed), with lock, goals,
+faults and record (17 of 17) passing at every level, and the own checks and view checks as on R15. The block is released **not
 signed off**, with `rc_correlation` open in `signoff/pending`.
 
 The views of every level hash as in releases 1.0 (LEF and netlist of `zrop`), 1.1 (`zrop_eco1`) and 1.2
