@@ -557,3 +557,7 @@ View load check and port budgets               217.2
 The leakage recovery of run R19 took about 11 minutes on ``zrop_eco2`` and 13 on ``zrop_1100_eco2`` at 8
 threads, mostly in the timing after each batch, the guard measurement about a minute and the leakage report
 about three. The whole sign-off of each new level took 28 and 40 minutes beside other runs (R20).
+The record run R21 and the release run R22 of all five levels ran side by side on one machine, one whole
+sign-off at a time behind a file lock, and took 371 and 332 minutes: the layouts of all five levels
+in about 40 minutes, then ten sign-offs of 27 to 36 minutes each, with the own and view checks of one run
+beside the sign-off of the other.

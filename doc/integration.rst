@@ -326,8 +326,8 @@ write the set of section Hand-off views to ``build/zrop_eco2/views/`` and ``buil
   grade), since swapped flops lighten their clock leaves. Budgets and clocks are those of section Port
   budgets.
 
-Standard-cell leakage from the power tool at its default activities (run R19, on the layouts that R20 built
-again):
+Standard-cell leakage from the power tool at its default activities (run R19, on the layouts that R20, R21
+and R22 built again):
 
 ================  ========================  ========================
 Grade             SS, 100 C                 TT, 25 C
@@ -336,7 +336,7 @@ Grade             SS, 100 C                 TT, 25 C
 1.1 GHz           1,425.1 to 908.1 uW       212.4 to 131.6 uW
 ================  ========================  ========================
 
-On the workload at SS (sign-off, run R20) the 1.0 GHz grade draws 119.6 mW and the 1.1 GHz grade
+On the workload at SS (sign-off, runs R20 and R22) the 1.0 GHz grade draws 119.6 mW and the 1.1 GHz grade
 131.8 mW, the macros' share unchanged, and the static IR drop is 0.88% and 1.63%. The
 slower cells leave setup slack at SS of +71.7 and +60.2 ps and hold at FF of +7.2 and
 +6.3 ps. The clock tree is unchanged, and its figures measured again on extracted wires are 335.1 ps of insertion

@@ -177,3 +177,19 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - none rerouted on the new levels
      - 0
      - 10,938, 10,940, 11,243 / 14,348
+   * - R21 record run, release 1.4
+     - all five levels from a clean checkout and an empty build folder, sign-off, own and view checks
+     - +104.7 (1.0), +70.7 (ECO 1), +63.4 (1.1 GHz), +71.7 (``zrop_eco2``), +60.2 (``zrop_1100_eco2``)
+     - 0
+     - +4.4, +4.8, +4.8, +7.2, +6.3
+     - 0; none rerouted on the recovered levels
+     - 0
+     - 10,938, 10,940, 11,243, 10,940, 11,243 / 14,348
+   * - R22 release run, release 1.4
+     - all five levels from a clean checkout and an empty build folder under the release bars, own and view checks
+     - +104.7 (1.0), +70.7 (ECO 1), +63.4 (1.1 GHz), +71.7 (``zrop_eco2``), +60.2 (``zrop_1100_eco2``)
+     - 0
+     - +4.4, +4.8, +4.8, +7.2, +6.3
+     - 0; none rerouted on the recovered levels
+     - 0
+     - 10,938, 10,940, 11,243, 10,940, 11,243 / 14,348

@@ -24,21 +24,22 @@ integration, and `zrop_1100_eco2` on `zrop_1100`, the 1.1 GHz one. Standard-cell
 that covers what sign-off leaves out holds most SLVT cells of the 1.0 GHz grade, the stage margins of
 requirement 5 hold the 1.1 GHz grade, and the clock tree, which is never swapped, keeps a third of what is
 left. `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. `make signoff` builds and signs off all five levels
-from a clean checkout. The record run R20 from a clean checkout rebuilt every layout of the five levels with their release
-hashes and passed the sign-off of `zrop`, and was stopped there for time; the two new levels then passed
-the sign-off command (SIGNOFF PASS) on the same layouts, with every own check and view check but one. The layer RC correlation of requirement 4 stays missed on every level
-and stands in `signoff/pending`.
+from a clean checkout. The record run R21 and the release run R22, each from a clean checkout of commit
+0d63b56 in an empty build folder, rebuilt every layout with its release hashes and passed the sign-off
+command (SIGNOFF PASS) at all five levels, under the record and the release bars, with every own check and
+view check but one. The layer RC correlation of requirement 4 stays missed on every level and stands in
+`signoff/pending`.
 
 ## Targets and results
 
-Measured on run R20 (`runs/r20_record_run.rst`): the whole sign-off of the two leakage-recovery levels, the
-layouts for integration, with `--record`, in the build folder of R19, whose layouts equal those that R20's
-clean checkout of commit 318686f built from an empty folder. `zrop`, `zrop_eco1` and `zrop_1100` keep the
-figures of R15 and R17 (R20 passed `zrop` again). Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF.
+Measured on the release run R22 (`runs/r22_release.rst`): the whole sign-off of the five levels under the
+release bars from a clean checkout of commit 0d63b56 in an empty build folder; the record run R21 measured the
+same figures. The two leakage-recovery levels are the layouts for integration, and their figures equal
+those of R20. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF.
 SRAM timing and power rest on typical-only models, so macro-path, power and IR figures are estimates. Leakage
 is the power tool's at its default activities (run R19).
 
-| Target | Limit | 1.0 GHz, `zrop_eco2` (R20) | 1.1 GHz, `zrop_1100_eco2` (R20) | Checked by |
+| Target | Limit | 1.0 GHz, `zrop_eco2` (R22) | 1.1 GHz, `zrop_1100_eco2` (R22) | Checked by |
 |---|---|---|---|---|
 | Setup, func mode, 30 ps uncertainty | slack >= 0 | +71.7 ps at 1.0 ns (`zrop_eco1`: +70.7) | +60.2 ps at 0.908 ns (`zrop_1100`: +63.4) | sign-off slack |
 | Hold, every corner, 8 ps uncertainty | slack >= 0 | +7.2 ps (FF) | +6.3 ps (FF) | sign-off slack |
@@ -73,8 +74,8 @@ times the corrected plan of 71,000 and twice the requirements' estimate.
 
 ## Closed and open
 
-`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1, and `zrop_1100` from release 1.2: R20
-rebuilt them from a clean checkout with the netlist and LEF hashes of those releases, and all five levels
+`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1, and `zrop_1100` from release 1.2: R21 and
+R22 rebuilt them from a clean checkout with the netlist and LEF hashes of those releases, and all five levels
 pass the sign-off command.
 
 Closed in release 1.4:
@@ -91,6 +92,8 @@ Closed in release 1.4:
   its neighbour's flavour, with a planted fault.
 - The specification's Size section gives the measured counts by kind and the corrected plan of about 71,000
   placed instances. The scripts lost their module docstrings.
+- The record run R21 and the release run R22 of all five levels, each from a clean checkout and an empty
+  build folder: SIGNOFF PASS at every level under both bars, every figure of `runs/signoff.csv` unchanged.
 
 Open:
 
@@ -112,8 +115,6 @@ Open:
 - The guard holds on the flow's timer, which the stage margin check reads (`signoff/pending`). On the 1.1 GHz grade sign-off's
   worst setup slack fell from +63.4 to +60.2 ps, under the register guard of 66.9 ps, because the two timers
   differ by a few ps (run R20).
-- The record run R20 was stopped after `zrop` for time, so the record and release runs of all five levels
-  from a clean checkout are still to be made.
 
 The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch, and
 the 1.1 GHz grade uses ECO 1's patched RTL unchanged. ECO 2 changes no RTL.
@@ -195,23 +196,23 @@ records (runs R07, R08, R10, R11, R13 and R19).
 
 ## Release 1.4
 
-Release 1.4 is the commit that holds this section; its build inputs are those of commit 318686f. The record
-run R20 (`runs/r20_record_run.rst`) took a clean checkout of 318686f in an empty build folder and rebuilt the
-layouts and views of all five levels, with the netlist and LEF hashes of releases 1.0, 1.1 and 1.2 and the
-recovered layouts equal to those of R19. It passed the sign-off of `zrop` (29 passed) and was stopped before
-the other four for time. In the build folder of R19, whose layouts equal R20's, `zrop_eco2` and
-`zrop_1100_eco2` then passed the whole sign-off with `--record` (SIGNOFF PASS, 30 passed each, lock, frozen,
-goals and faults among them), their own checks but the layer RC correlation, and their view checks. The
-record and release runs of all five levels from a clean checkout are still to be made. The block is released
-**not signed off**, with `rc_correlation` open in `signoff/pending`.
+Release 1.4 is the commit that holds this section; its build inputs are those of commit 0d63b56. The record
+run R21 (`runs/r21_record_run.rst`) and the release run R22 (`runs/r22_release.rst`) each took a clean
+checkout of 0d63b56 in an empty build folder and ran `make signoff`, with `--record` and `--release`. Both
+rebuilt the layouts and views of all five levels, with the netlist and LEF hashes of releases 1.0, 1.1 and
+1.2 and the recovered layouts equal to those of R19, and both passed the sign-off command at every level:
+SIGNOFF PASS for `zrop`, `zrop_eco1`, `zrop_1100`, `zrop_eco2` and `zrop_1100_eco2`, under the release bars
+in R22 (lock, goals, faults and the record of every level among them). R21 wrote every figure of
+`runs/signoff.csv` again unchanged. Every own check and view check passed on the five layouts but the layer RC
+correlation. The block is released **not signed off**, with `rc_correlation` open in `signoff/pending`.
 
 Views of the 1.0 GHz grade in `build/zrop_eco2/views/` and of the 1.1 GHz grade in
-`build/zrop_1100_eco2/views/` (sha256 of the views written in R19's build folder; the GDS stream carries its
+`build/zrop_1100_eco2/views/` (sha256 of the views written by the release run R22; the GDS stream carries its
 write time):
 
 | View | `zrop_eco2` | `zrop_1100_eco2` |
 |---|---|---|
-| `zrop.gds` | `660a73c2236fe15e89a5e19526a62d60951c61e633b70452595cdd9a727c110a` | `5c813877f17300c95111ddfc7159de3580da7a9e30a5bc390ef9c99c5647f78c` |
+| `zrop.gds` | `f417772a269127aab617e200faf1b6d042d74d36c64a90453e6429e7bfb2874d` | `25a1b1c6a06ed87989b58117e08e27bb6590b3ea107189299730ad2a351b5b37` |
 | `zrop.lef` | `3967613b6d450c41761eba5b27f1239c668d0a6546a1c06065f04ed732c31c3e` | `c7c3de93d6308858470f37994cb05cf7846a91f51da44c30d12efa24f6fbc422` |
 | `zrop.v` | `ee23309dbed6a24b1607d292ccb6e225b861daa6c8112798db7c8bb5e5d392c0` | `12340165ffdfc1834f116d0de6961b517cd885db40f772cd7b801a0c769aecbf` |
 | `zrop_ss.lib` | `4683fcb6fb6fe1f4b0e09afe70a71913ab7d49bd6007f660360a398249df5f52` | `3a2780f9b6fa5cea18e26ca60ee7fbf6b7da7a951ced8b65162844851e64d5a7` |
