@@ -40,7 +40,10 @@ def main():
     if empty:
         sys.exit(f"{len(empty)} cells have no layout, for example {empty[:5]}")
 
-    layout.write(args.out)
+    # The stream carries no write time, so that a rebuild repeats it byte for byte.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"wrote {args.out}: {layout.cells()} cells, {top.child_instances()} instances in {args.top}")
 
 
