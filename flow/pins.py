@@ -54,6 +54,8 @@ def main():
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--north-span", type=float, nargs=2, required=True,
                         help="x span of the north edge that the AXI pins take, over the staging pair")
+    parser.add_argument("--west-span", type=float, nargs=2,
+                        help="y span of the west edge that the rasterizer pins take; the middle 40% of the edge if not given")
     parser.add_argument("--horizontal-layer", required=True)
     parser.add_argument("--vertical-layer", required=True)
     parser.add_argument("--corner-offset", type=float, required=True)
@@ -73,7 +75,10 @@ def main():
     west_data = group(ports, "rast_x", "rast_y", "rast_coverage", "rast_prim", "rast_depth")
     half = len(west_data) // 2
     west = west_data[:half] + group(ports, "rast_valid", "rast_ready") + west_data[half:]
-    west_y = spread(west, core_bottom + 0.3 * height, core_top - 0.3 * height)
+    if args.west_span:
+        west_y = spread(west, *args.west_span)
+    else:
+        west_y = spread(west, core_bottom + 0.3 * height, core_top - 0.3 * height)
 
     # EAST: shader dispatch
     east = group(ports, "disp_valid", "disp_ready", "disp_x", "disp_y", "disp_coverage", "disp_prim")
