@@ -11,6 +11,8 @@ ifeq ($(FLOW_THREADS),)
 $(error flow/settings.tcl sets no thread count)
 endif
 PNR := laypnr -no_init -no_splash -exit -threads $(FLOW_THREADS)
+# The router's own timer settings, for the scripts that source them.
+TIMER_SETTINGS := tools/timer.tcl
 SIM := poppy sim --threads $(THREADS) --build-threads $(THREADS)
 EQCHECK := eqcheck
 
