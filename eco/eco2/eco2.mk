@@ -8,6 +8,7 @@ ECO2_BASE_DB := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).odb
 ECO2_BASE_DEF := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).def
 ECO2_BASE_SPEF := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).spef
 ECO2_BASE_STAMP := $(ECO1_DIR)/stamps/layout
+ECO2_BASE_SIGNOFF_SPEF := $(ECO1_VIEWS_BUILD)/views/rc/$(FLOW_DESIGN).spef
 ECO2_RTL := $(ECO1_DIR)/rtl
 ECO2_RTL_FILES = $(ECO1_RTL_FILES)
 else
@@ -16,6 +17,7 @@ ECO2_BASE_DB := $(FLOW_DIR)/15_final.odb
 ECO2_BASE_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).def
 ECO2_BASE_SPEF := $(FINAL_DIR)/$(FLOW_DESIGN).spef
 ECO2_BASE_STAMP := $(FLOW_DIR)/stamps/15_final
+ECO2_BASE_SIGNOFF_SPEF := $(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef
 ECO2_RTL := $(FLOW_RTL)
 ECO2_RTL_FILES = $(RTL_FILES)
 endif
@@ -24,7 +26,7 @@ ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
 ECO2_REPORTS := $(ECO2_DIR)/reports
 ECO2_FINAL := $(ECO2_LAYOUT_DIR)/$(FLOW_DESIGN)
 ECO2_SETTINGS := eco/eco2/settings.tcl
-ECO2_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO2_LAYOUT_DIR) FLOW_RTL=$(ECO2_RTL)
+ECO2_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO2_LAYOUT_DIR) FLOW_RTL=$(ECO2_RTL) ECO_TIMER_SETTINGS=$(TIMER_SETTINGS)
 setting = $(shell sed -n 's/^set $(1) \([0-9.]*\).*/\1/p' $(ECO2_SETTINGS))
 
 # Endpoints that ECO 1 rebuilt, or whose slack it lowered by more than 0.5 ps through the loads and sizes
@@ -45,17 +47,18 @@ $(ECO2_DIR)/flavours.tsv: eco/eco2/flavour_table.py $(FLOW_TECH)
 	$(PYTHON) eco/eco2/flavour_table.py --liberty $(TECH_LIBS_SS) --out $@
 
 # GUARD
-# The base layout timed on its extraction with slow wires and coupling, endpoint by endpoint.
-$(ECO2_DIR)/stamps/guard: $(ECO2_BASE_STAMP) FORCE | $(ECO2_BASE_DB)
+# The base layout timed on sign-off's extraction (the OpenRCX view) with slow wires and coupling,
+# endpoint by endpoint.
+$(ECO2_DIR)/stamps/guard: $(ECO2_BASE_STAMP) $(ECO2_BASE_SIGNOFF_SPEF) FORCE | $(ECO2_BASE_DB)
 	$(call content_stamp,eco/eco2/guard.tcl eco/eco2/endpoints.tcl eco/eco2/scale_spef.py $(ECO2_SETTINGS) \
-	  $(FLOW_COMMON) $(BACKEND_COMMON) $(ECO2_BASE_STAMP),$(PNR))
+	  $(TIMER_SETTINGS) $(FLOW_COMMON) $(BACKEND_COMMON) $(ECO2_BASE_STAMP) $(ECO2_BASE_SIGNOFF_SPEF),$(PNR))
 
 $(ECO2_DIR)/guard/guard.tsv: $(ECO2_DIR)/stamps/guard
 	@mkdir -p $(dir $@)
-	$(PYTHON) eco/eco2/scale_spef.py --spef $(ECO2_BASE_SPEF) --resistance $(call setting,guard_wire_factor) \
+	$(PYTHON) eco/eco2/scale_spef.py --spef $(ECO2_BASE_SIGNOFF_SPEF) --resistance $(call setting,guard_wire_factor) \
 	  --capacitance $(call setting,guard_wire_factor) --out $(ECO2_DIR)/guard/slow.spef
-	$(FLOW_ENV) GUARD_DB=$(ECO2_BASE_DB) GUARD_SPEF=$(ECO2_BASE_SPEF) GUARD_SCALED_SPEF=$(ECO2_DIR)/guard/slow.spef \
-	  GUARD_TABLE=$@.part $(PNR) eco/eco2/guard.tcl > $(ECO2_DIR)/guard/guard.log 2>&1 \
+	$(FLOW_ENV) ECO_TIMER_SETTINGS=$(TIMER_SETTINGS) GUARD_DB=$(ECO2_BASE_DB) GUARD_SPEF=$(ECO2_BASE_SIGNOFF_SPEF) \
+	  GUARD_SCALED_SPEF=$(ECO2_DIR)/guard/slow.spef GUARD_TABLE=$@.part $(PNR) eco/eco2/guard.tcl > $(ECO2_DIR)/guard/guard.log 2>&1 \
 	  || { tail -20 $(ECO2_DIR)/guard/guard.log; exit 1; }
 	rm -f $(ECO2_DIR)/guard/slow.spef
 	mv $@.part $@
@@ -64,13 +67,14 @@ $(ECO2_DIR)/guard/guard.tsv: $(ECO2_DIR)/stamps/guard
 # LAYOUT
 # The swaps on the routed base, fill placed again, then extraction and the endpoint table.
 $(ECO2_DIR)/stamps/layout: $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv $(ECO2_CHANGED) FORCE
-	$(call content_stamp,eco/eco2/eco2.tcl eco/eco2/endpoints.tcl scripts/cell_classes.tcl $(ECO2_SETTINGS) $(FLOW_COMMON) $(BACKEND_COMMON) \
+	$(call content_stamp,eco/eco2/eco2.tcl eco/eco2/endpoints.tcl scripts/cell_classes.tcl $(ECO2_SETTINGS) $(TIMER_SETTINGS) $(FLOW_COMMON) $(BACKEND_COMMON) \
 	  flow/rtl_instances.py $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv $(ECO2_CHANGED),$(PNR))
 
 $(ECO2_FINAL).odb: $(ECO2_DIR)/stamps/layout | $(ECO2_DIR)/guard/guard.tsv
 	@mkdir -p $(ECO2_LAYOUT_DIR)
 	rm -f $@
-	$(ECO2_ENV) ECO_START=$(ECO2_BASE_DB) ECO_SPEF=$(ECO2_BASE_SPEF) ECO_FLAVOURS=$(ECO2_DIR)/flavours.tsv \
+	$(ECO2_ENV) ECO_START=$(ECO2_BASE_DB) ECO_SPEF=$(ECO2_BASE_SPEF) ECO_SIGNOFF_SPEF=$(ECO2_BASE_SIGNOFF_SPEF) \
+	  ECO_FLAVOURS=$(ECO2_DIR)/flavours.tsv \
 	  ECO_GUARD=$(ECO2_DIR)/guard/guard.tsv ECO_STAGES=$(FLOW_DIR)/reports ECO_REPLACED=$(ECO2_CHANGED) \
 	  $(PNR) eco/eco2/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2.log 2>&1 || { tail -20 $(ECO2_LAYOUT_DIR)/eco2.log; rm -f $@; exit 1; }
 

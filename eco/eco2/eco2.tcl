@@ -11,10 +11,23 @@ set block [ord::get_db_block]
 file mkdir $build/reports
 
 # FUNCTIONAL MODE
+# The flow's extraction times the stage floors, since the stage margin check reads it. OpenRCX's,
+# which sign-off times, has a scene of its own for the guard.
 set_mode func
+source $::env(ECO_TIMER_SETTINGS)
 read_timing
 set_propagated_clock [all_clocks]
 read_spef $::env(ECO_SPEF)
+read_spef -name signoff $::env(ECO_SIGNOFF_SPEF)
+define_scene ss_signoff -mode func -liberty [concat $::TECH_LIBS_SS $::TECH_MACRO_LIBS] -spef signoff
+
+# A file read without a scene replaces the parasitics of every scene, sign-off's too, so the flow's
+# extraction is read again scene by scene.
+proc read_flow_parasitics {spef} {
+  foreach scene {ss ff shift_ss shift_ff} {
+    read_spef -corner $scene $spef
+  }
+}
 
 # START
 set before {}
@@ -36,12 +49,13 @@ while {[gets $table line] >= 0} {
 close $table
 
 # ENDPOINT FLOORS
-# Each endpoint keeps its guard and, at every earlier stage of the run that made the base layout, the
-# slack of that stage less the stage's margin. Endpoints that the base already has under their floor
-# may lose no more than the tolerance, which swaps far from their paths take through edge rates and
-# clock leaves.
+# Each endpoint keeps its guard on sign-off's extraction and, on the flow's, at every earlier stage of
+# the run that made the base layout, the slack of that stage less the stage's margin. Endpoints that
+# the base already has under a floor may lose no more than the tolerance there, which swaps far from
+# their paths take through edge rates and clock leaves.
 set endpoint_kinds [endpoint_classes]
 set base_setup [endpoint_slacks]
+set base_signoff [endpoint_slacks ss_signoff]
 set losses {}
 set table [open $::env(ECO_GUARD)]
 gets $table
@@ -67,11 +81,11 @@ if {[info exists ::env(ECO_REPLACED)] && $::env(ECO_REPLACED) ne ""} {
 set floors {}
 set floor_rule {}
 set guards {}
+set signoff_floors {}
 set below 0
 dict for {name slack} $base_setup {
   set kind [endpoint_class $endpoint_kinds $name]
   set floor [dict get $class_guard $kind]
-  set rule guard
   if {[dict exists $losses $name]} {
     set own [dict get $losses $name]
     if {$kind eq "macro_read"} {
@@ -84,6 +98,16 @@ dict for {name slack} $base_setup {
     }
   }
   dict set guards $name $floor
+  set start [dict get $base_signoff $name]
+  if {$floor > $start} {
+    set floor [expr {$start - $recovery_floor_tolerance}]
+    incr below
+  }
+  dict set signoff_floors $name $floor
+
+  # No stage binds an endpoint that no stage table lists.
+  set floor -1e30
+  set rule none
   foreach {stage margin} $stage_margins {
     if {[dict exists $replaced $name]} {
       set earlier [dict get $replaced $name]
@@ -105,7 +129,7 @@ dict for {name slack} $base_setup {
   dict set floors $name $floor
   dict set floor_rule $name $rule
 }
-puts "[dict size $floors] setup floors, $below endpoints already under theirs"
+puts "[dict size $floors] setup floors on each extraction, $below already under theirs"
 
 # CANDIDATES
 # Data-path cells with a slower flavour of the same footprint. Clock-tree cells, clock gates, macros,
@@ -238,7 +262,7 @@ define_scene shift_ff -mode shift -liberty [concat $::TECH_LIBS_FF $::TECH_MACRO
 set_mode shift
 set_propagated_clock [all_clocks]
 set_mode func
-read_spef $::env(ECO_SPEF)
+read_flow_parasitics $::env(ECO_SPEF)
 
 # HOLD AND SHIFT FLOORS
 proc scene_slacks {scene delay} {
@@ -262,6 +286,7 @@ foreach {scene delay bar} [list ff min 0.0 shift_ff min 0.0 shift_ss max [dict g
   dict set scene_floors $scene [list $delay $floors_here]
 }
 dict set scene_floors ss [list max $floors]
+dict set scene_floors ss_signoff [list max $signoff_floors]
 
 proc electrical_counts {} {
   return [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
@@ -365,6 +390,9 @@ proc broken_rule {entry} {
   if {$delay eq "min"} {
     return "hold at FF ($scene)"
   }
+  if {$scene eq "ss_signoff"} {
+    return "setup floor: guard"
+  }
   if {$scene ne "ss"} {
     return "setup ($scene)"
   }
@@ -372,7 +400,7 @@ proc broken_rule {entry} {
   if {[dict exists $::floor_rule $name]} {
     return "setup floor: [dict get $::floor_rule $name]"
   }
-  return "setup floor: guard"
+  return "setup floor: none"
 }
 
 proc run_batch {moves} {
@@ -582,7 +610,7 @@ write_verilog -remove_cells [concat $TECH_FILL_CELLS $TECH_TAP_CELL] $build/$des
 set_cut_resistance
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build/$design.spef
-read_spef $build/$design.spef
+read_flow_parasitics $build/$design.spef
 report_stage_paths eco2
 report_stage_summary eco2
 set remaining [llength [violations]]
@@ -597,8 +625,8 @@ proc near_guard {slacks} {
   }
   return $count
 }
-set near_before [near_guard $base_setup]
-set near_after [near_guard [endpoint_slacks]]
+set near_before [near_guard $base_signoff]
+set near_after [near_guard [endpoint_slacks ss_signoff]]
 set report [open $build/reports/eco2.txt a]
 dict for {kind guard} $class_guard {
   puts $report [format "%-16s %8.1f ps" guard_$kind $guard]

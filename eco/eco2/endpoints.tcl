@@ -20,10 +20,11 @@ proc endpoint_class {classes name} {
   return register
 }
 
-# Worst setup slack of each endpoint at SS in the functional mode, in ps.
-proc endpoint_slacks {} {
+# Worst setup slack of each endpoint at SS in the functional mode, in ps, on the flow's extraction
+# (scene ss) or on sign-off's (ss_signoff).
+proc endpoint_slacks {{scene ss}} {
   set slacks {}
-  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -scenes ss] {
+  foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -scenes $scene] {
     set name [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
     if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {

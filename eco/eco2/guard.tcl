@@ -6,6 +6,9 @@ source [file join [pwd] eco/eco2/endpoints.tcl]
 set ::clock_tree_built 1
 read_libraries
 read_db $::env(GUARD_DB)
+if {[info exists ::env(ECO_TIMER_SETTINGS)] && $::env(ECO_TIMER_SETTINGS) ne ""} {
+  source $::env(ECO_TIMER_SETTINGS)
+}
 read_timing
 set_propagated_clock [all_clocks]
 
