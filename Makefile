@@ -14,7 +14,10 @@ include tools/tools.mk
 -include model/model.mk
 -include eco/eco1/eco1.mk
 -include flow/zrop_1100/level.mk
+-include flow/zrop_compact/level.mk
 -include eco/eco2/eco2.mk
+-include scripts/timer_correlation.mk
+-include scripts/slow_wires.mk
 
 # FUNCTION
 # The bench and its mutants run as the sign-off command judges them.
@@ -34,9 +37,10 @@ model-test:
 # Function first, the patched RTL of ECO 1 with its own bench too, then the flow through global
 # placement, its equivalence with the RTL, the early sign-off of the placed DEF and the floorplan and
 # scan rules. The 1.1 GHz grade then runs its bench at its own period and the same flow steps. The levels of the
-# leakage recovery are judged early on their bases' placed DEFs.
+# leakage recovery are judged early on their bases' placed DEFs, and the compact level on its own.
 .PHONY: ci early equivalence-ci
-ci: model-test mutants eco1-mutants flow-ci equivalence-ci early eco2-early zrop_1100-ci zrop_1100-eco2-early
+ci: model-test mutants eco1-mutants flow-ci equivalence-ci early eco2-early zrop_1100-ci zrop_1100-eco2-early \
+  zrop_compact-ci
 
 # The stitched netlist of the flow's last CI stage is proved equal to the RTL.
 equivalence-ci: $(FLOW_DIR)/8_scan_stitch.odb
@@ -46,34 +50,69 @@ early: $(FLOW_DIR)/8_scan_stitch.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/$(SIGNOFF_PREFIX)early
 
 # SIGN-OFF
-# Every stage from the RTL to GDS and the hand-off views, the whole sign-off, then the project's own
-# checks and the view checks on the same build; then the same for ECO 1 on that layout, for the 1.1 GHz
-# grade and for the leakage recovery of both grades. Runs outside CI.
+# Every stage from the RTL to GDS and the hand-off views of the six levels, then for each level the
+# whole sign-off with the project's own checks and the view checks on the same build. Runs outside CI.
+# The levels' sign-offs are independent, so they run in SIGNOFF_LANES lanes of SIGNOFF_THREADS each.
 FINAL_NETLIST := $(FLOW_DIR)/final/zrop.v
 ZROP_ECO2_CONFIG := signoff/zrop_eco2.toml
 ZROP_1100_ECO2_CONFIG := signoff/zrop_1100_eco2.toml
+SIGNOFF_LEVELS := zrop zrop_eco1 zrop_1100 zrop_eco2 zrop_1100_eco2 zrop_compact
+SIGNOFF_LANES ?= 2
+SIGNOFF_THREADS ?= 6
 
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, --release applies the release bars.
-# The own checks of zrop_1100 run ahead of its sign-off, whose fault of the layer RC check reads the
-# extraction that they keep.
-.PHONY: signoff own-checks
-signoff: layout views eco1 zrop_1100-layout zrop_1100-views eco2 zrop_1100-eco2
+# A record run takes SIGNOFF_LANES=1, so that no two runs write the file at once. Each level's
+# target exits non-zero on any miss, and make -k goes on with the others.
+.PHONY: signoff own-checks $(SIGNOFF_LEVELS:%=signoff-%)
+signoff: layout views eco1 zrop_1100-layout zrop_1100-views eco2 zrop_1100-eco2 zrop_compact-eco2
+	$(MAKE) --no-print-directory -k -O -j $(SIGNOFF_LANES) $(SIGNOFF_LEVELS:%=signoff-%)
+
+signoff_run = $(SIGNOFF) run $(1) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2)
+
+signoff-zrop:
 	status=0; \
-	  $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop || status=1; \
+	  $(call signoff_run,$(SIGNOFF_CONFIG),zrop) || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory views-check views-budgets || status=1; \
-	  $(SIGNOFF) run $(ECO1_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco1 || status=1; \
+	  exit $$status
+
+signoff-zrop_eco1:
+	status=0; \
+	  $(call signoff_run,$(ECO1_CONFIG),zrop_eco1) || status=1; \
 	  $(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco1-views eco1-views-check eco1-views-budgets || status=1; \
+	  exit $$status
+
+# The own checks of zrop_1100 run ahead of its sign-off, whose fault of the layer RC check reads the
+# extraction that they keep.
+signoff-zrop_1100:
+	status=0; \
 	  $(MAKE) --no-print-directory zrop_1100-own-checks || status=1; \
-	  $(SIGNOFF) run $(ZROP_1100_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_1100 || status=1; \
+	  $(call signoff_run,$(ZROP_1100_CONFIG),zrop_1100) || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-views-check zrop_1100-views-budgets || status=1; \
-	  $(SIGNOFF) run $(ZROP_ECO2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_eco2 || status=1; \
+	  exit $$status
+
+signoff-zrop_eco2:
+	status=0; \
+	  $(call signoff_run,$(ZROP_ECO2_CONFIG),zrop_eco2) || status=1; \
 	  $(MAKE) --no-print-directory eco2-own-checks || status=1; \
 	  $(MAKE) --no-print-directory eco2-views eco2-views-check eco2-views-budgets || status=1; \
-	  $(SIGNOFF) run $(ZROP_1100_ECO2_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out build/signoff/zrop_1100_eco2 || status=1; \
+	  exit $$status
+
+signoff-zrop_1100_eco2:
+	status=0; \
+	  $(call signoff_run,$(ZROP_1100_ECO2_CONFIG),zrop_1100_eco2) || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-eco2-own-checks || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-eco2-views zrop_1100-eco2-views-check zrop_1100-eco2-views-budgets || status=1; \
+	  exit $$status
+
+# The compact level's final layout is its recovered one. Its stage margins are also reported on the
+# routed database before the recovery, where they judge the estimates.
+signoff-zrop_compact:
+	status=0; \
+	  $(call signoff_run,$(ZROP_COMPACT_CONFIG),zrop_compact) || status=1; \
+	  $(MAKE) --no-print-directory zrop_compact-checks || status=1; \
+	  $(MAKE) --no-print-directory zrop_compact-eco2-views zrop_compact-eco2-views-check zrop_compact-eco2-views-budgets || status=1; \
 	  exit $$status
 
 own-checks: layout

@@ -96,3 +96,10 @@ flow-estimates: $(FLOW_DIR)/10_detail_place.odb
 	$(FLOW_ENV) $(PNR) flow/estimates.tcl > $(FLOW_DIR)/logs/estimates.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/estimates.log; exit 1; }
 	tail -40 $(FLOW_DIR)/logs/estimates.log
+
+# Cell area of each unit in each region of the floorplan, on the routed layout.
+.PHONY: floorplan-regions
+floorplan-regions: $(FLOW_DIR)/15_final.odb
+	$(PYTHON) scripts/floorplan_regions.py --def $(FLOW_DIR)/final/$(FLOW_DESIGN).def --tech $(FLOW_TECH) \
+	  --core-margin $$(sed -n 's/^set core_margin \([0-9.]*\).*/\1/p' flow/settings.tcl) \
+	  --halo $$(sed -n 's/^set macro_halo \([0-9.]*\).*/\1/p' flow/settings.tcl) --report $(FLOW_DIR)/reports/floorplan_regions.txt

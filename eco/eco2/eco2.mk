@@ -1,7 +1,8 @@
 # LEAKAGE RECOVERY, ECO 2
 # Data-path cells of a routed layout take slower flavours of the same footprint, as a script on that
 # database. The block's rules make zrop_eco2 on the layout of ECO 1, and make zrop_1100-TARGET makes
-# zrop_1100_eco2 on the grade's final layout with the same rules.
+# zrop_1100_eco2 on the grade's final layout with the same rules. The compact level runs them as its
+# own last stage.
 ifeq ($(FLOW_DIR),build/flow)
 ECO2_LEVEL := zrop_eco2
 ECO2_BASE_DB := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).odb
@@ -12,7 +13,9 @@ ECO2_BASE_SIGNOFF_SPEF := $(ECO1_VIEWS_BUILD)/views/rc/$(FLOW_DESIGN).spef
 ECO2_RTL := $(ECO1_DIR)/rtl
 ECO2_RTL_FILES = $(ECO1_RTL_FILES)
 else
-ECO2_LEVEL := $(notdir $(patsubst %/flow,%,$(FLOW_DIR)))_eco2
+# A level whose own last stage is the recovery names itself in RECOVERY_LEVEL, and its recovered
+# layout then lies in its own folder.
+ECO2_LEVEL := $(or $(RECOVERY_LEVEL),$(notdir $(patsubst %/flow,%,$(FLOW_DIR)))_eco2)
 ECO2_BASE_DB := $(FLOW_DIR)/15_final.odb
 ECO2_BASE_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).def
 ECO2_BASE_SPEF := $(FINAL_DIR)/$(FLOW_DESIGN).spef

@@ -1,0 +1,27 @@
+# FLOORPLAN
+# Fixed before the first layout: 9,846.9 um2 of cells on the scan-ready netlist and 14,348.0 um2 of
+# macros over 60% give 40,325 um2, and 1.6:1 rounded to whole sites and rail pairs gives this core.
+set utilization 0.60
+set core_size {254.016 158.760}
+
+# MACROS
+# The row stands flush with the west edge, so that the middle strip keeps rows for taps, and the input
+# stage moves to the band above hiz0. A shallower port strip leaves the row equal bands above and below.
+set west_strip 0.0
+set port_strip 11.96
+
+# PINS
+set west_pins_above_row 1
+
+# CLOCK TREE
+# With the block's tree cells the latest sinks hung on BUFx4 leaves behind the clock gates of the tag
+# lines, where one leaf took 61 ps to reach 17 flops, and came to 349.7 ps, 0.3 ps under the insertion
+# limit. The tree here starts at BUFx8.
+set clock_tree_cells {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# MARGINS
+# Set on this level's routed database before the recovery, which only reads them. With BUFx8 leaves
+# the clock tree stage lost up to 138.9 ps, within 1.1 ps of the block's margin, so this level's is
+# 150 ps. Repair after the tree made the same changes with either. The placement and global route
+# margins are the block's, 20 and 33 ps above their losses.
+set cts_setup_margin 150.0
