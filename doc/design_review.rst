@@ -297,3 +297,33 @@ run of the level.
      - Hand-quoted figures are the state-averaged ones, and the diagnosis takes its figures from the power
        tool.
      - Diagnosis run R18
+   * - DR-29
+     - The compact level was to include the limits of ``zrop``, whose die area goal is a ceiling of
+       48,506 um2, so its purpose, a die 13% smaller, would stand only in an unlocked file. The plan also
+       still named the 52% of the specification's targets and its outline rule while setting 60%.
+     - high
+     - The level has its own locked limits, ``signoff/zrop_compact.limits.toml``, those of ``zrop`` with the
+       die area at most 42,700 um2. For this level 60% and its outline replace the 52% and the outline
+       rule. The outline was fixed before the first layout, and the floorplan check holds the level at 60%.
+     - Sign-off lock and goals on ``zrop_compact`` (run R25), floorplan check with its fault
+       ``start_outline_grown``
+   * - DR-30
+     - The tags and the in-flight table (about 8,070 flops, 2,905 um2 of flops) cannot stand in the middle
+       strip. At the block's widths the row needs 257.8 um of the 254, and even with a macro flush with an
+       edge the strip has about 1,500 um2 of rows, while the bands above and below the row are 6 um deep
+       before halos.
+     - medium
+     - No middle strip is sized for them. They stand in the band west of the staging pair (9,096 um2 of
+       rows, 61% full), and the S1 tag compare, the S3 hazard compare and the S3 to S4 path are budgeted
+       across that distance.
+     - Floorplan record R24 with the area of each region, placed and final timing of those paths (R25)
+   * - DR-31
+     - Stage margins set from the level's own runs, when every run ends in the leakage recovery that holds
+       each endpoint to its stage slack less the margin, only return the margins given. An endpoint at
+       +300 ps placed and +280 ps routed, held at 260 ps with a trial margin of 40 ps, measures a loss of
+       exactly 40 ps.
+     - medium
+     - The margins are set on the routed database before the recovery and committed before the record
+       run. Requirement 5 is reported before the recovery and on the final run.
+     - Stage margin check on the routed database before the recovery and on the final layout of
+       ``zrop_compact`` (``make zrop_compact-checks``, run R25)

@@ -108,11 +108,13 @@ makes two levels: ``zrop_eco2`` on the layout of ECO 1 (``make eco2``) and ``zro
 layout of the 1.1 GHz grade (``make zrop_1100-eco2``). The same rules serve both, through the level forwarding
 of section Derived levels.
 
-1. ``make eco2-guard`` times the base layout twice on its own extraction, once as extracted and once with
+1. ``make eco2-guard`` times the base layout twice on sign-off's extraction, the OpenRCX view of the base
+   (``views/rc/zrop.spef``, equal to sign-off's own but for its header), once as extracted and once with
    every resistance and capacitance raised by ``guard_wire_factor`` and the coupling capacitance counted at
    ``guard_miller_factor`` (``eco/eco2/guard.tcl``, ``scale_spef.py``), and writes each endpoint's loss.
 2. ``make eco2`` runs ``eco/eco2/eco2.tcl`` on the base database. It times both modes in one session, setup at
-   SS and hold at FF, on the base's extraction, and sets a floor for each endpoint (below). Candidates are
+   SS and hold at FF, on the flow's extraction of the base, with a second scene at SS on sign-off's, and sets
+   a floor for each endpoint (below). Candidates are
    data-path cells with a slower master of the same footprint: SLVT to RVT or LVT, LVT to RVT. Clock-tree
    cells, clock gates, macros, taps, ties, fill and the flops of ``zrop_sync`` and ``zrop_reset_sync`` are
    never candidates (``scripts/cell_classes.tcl``). Moves are ordered by leakage saved per ps of estimated
@@ -139,7 +141,7 @@ Floors
 
 A swap stands only if every endpoint keeps, in both modes:
 
-- setup slack at SS at or above its guard,
+- setup slack at SS at or above its guard, on sign-off's extraction,
 - hold slack at FF at or above zero,
 - no new slew, capacitance or fanout violation,
 - setup slack at or above each earlier stage's slack less that stage's margin, from the endpoint tables of
@@ -152,6 +154,15 @@ A swap stands only if every endpoint keeps, in both modes:
 
 An endpoint that the base layout already has under its floor may lose at most 0.5 ps, which swaps far from
 its paths take through edge rates and clock leaves.
+
+The guard is held on sign-off's extraction and the stage floors on the flow's. Run R23 found that the flow's
+timer gives sign-off's slack within about 1 ps when both read the same file, but that the router's
+extraction carries 8.1% more net capacitance than OpenRCX's, which moved the flow's slack by up to 25 ps.
+With the guard on the flow's extraction the recovery spent slack that sign-off then did not see, and
+``zrop_1100_eco2`` lost 3.2 ps of sign-off's worst slack (release 1.4). The stage margin check reads the
+flow's tables, so requirement 5 stays on the flow's extraction. The recovery's sessions also time gate inputs
+that carry one net one at a time, as sign-off does (``tools/timer.tcl``). The flow's extraction is read
+scene by scene there, because a file read without a scene replaces the parasitics of every scene.
 
 The guard
 ---------
@@ -173,16 +184,19 @@ endpoint: registers and ports, endpoints that a macro output reaches (macro read
   of 218 ps, derated by 10%, stands for about 294 ps at SS, so macro reads add 55 ps. A setup time of 55 ps
   stands for about 74 ps, so macro writes add 20 ps.
 
-=================  ==================  ==================
-Class              ``zrop_eco2``       ``zrop_1100_eco2``
-=================  ==================  ==================
-Registers, ports   129.6 ps            66.9 ps
-Macro reads        179.7 + 55 ps       110.6 + 55 ps
-Macro writes       171.1 + 20 ps       127.4 + 20 ps
-=================  ==================  ==================
+=================  ==================  ==================  ==================
+Class              ``zrop_eco2``       ``zrop_1100_eco2``  ``zrop_compact``
+=================  ==================  ==================  ==================
+Registers, ports   143.7 ps            83.3 ps             109.3 ps
+Macro reads        204.0 + 55 ps       136.2 + 55 ps       211.0 + 55 ps
+Macro writes       198.7 + 20 ps       156.6 + 20 ps       169.0 + 20 ps
+=================  ==================  ==================  ==================
 
-These are the losses measured on the base layouts in run R18. The worst paths of the 1.1 GHz layout lose less
-on slow wires than those of the 1.0 GHz layout, so its guard is the smaller.
+These are the losses measured on the base layouts' OpenRCX views (runs R25 and R26). On the flow's extraction
+they were 129.6, 179.7 and 171.1 ps and 66.9, 110.6 and 127.4 ps (run R18). OpenRCX gives more coupling
+capacitance (72.5 against 49.9 pF on ``zrop_eco1``), which the Miller factor multiplies, so every guard grew.
+The worst paths of the 1.1 GHz layout lose less on slow wires than those of the 1.0 GHz layout, so its guard is
+the smaller.
 
 For the next block
 ------------------
@@ -260,6 +274,32 @@ ratio within 0.05.
 
 Macro places, the pin plan, the port strip and the edge regions follow the block's own data flow. The same
 section of the ZROP specification gives the reasons for ours.
+
+A derivative outline
+--------------------
+
+A derivative of a released block on another outline, such as ``zrop_compact``, is a level of its own
+(section Derived levels) whose overlay sets ``utilization`` and empties ``core_size``. Stage 1 then sizes the
+core from the level's own scan-ready netlist, as above, and the core that it reports goes into the overlay's
+``core_size`` before the first layout. From then on the floorplan check holds the level to its own target,
+and a fault that grows the start outline back (``start_outline_grown``) shows that it does.
+
+The block's floorplan rules are written against widths in the settings (``west_strip``, ``east_strip``,
+``pair_channel``, ``port_strip``, ``macro_halo``), so a smaller outline first tries other widths. The macro
+script stops where a strip would hold rows too narrow for taps. Where a width alone does not serve, a rule of
+its own is added to the stage, set only by the level's overlay, and the block's output of that stage must stay
+byte for byte as it was (``west_pins_above_row``, which stage 3 of ``zrop`` and ``zrop_1100`` rebuilt
+unchanged). ``make LEVEL-floorplan-regions`` (``scripts/floorplan_regions.py``) gives the rows and the cell
+area of each unit in every strip, channel and band of the routed layout, against which the regions of a new
+floorplan are judged. Each floorplan is judged at placement and global route before it is routed.
+
+A next block that makes a derivative sets, in this order:
+
+1. ``utilization`` and an empty ``core_size``, then ``core_size`` from stage 1's report.
+2. The widths that let the macro script place every macro with rows for taps, and a rule of its own only
+   where the data flow asks for one.
+3. The clock tree cells and stage margins from its own routed database, before the leakage recovery, which
+   only reads them.
 
 Stage margins
 -------------
@@ -430,6 +470,27 @@ A next speed grade, or a derived level of another block, is added in the same wa
    level changes.
 
 
+``zrop_compact`` is the second derived level: the block at 1.0 GHz with the function of ECO 1 on an outline
+for 60% starting utilization (ZROP specification, section Die-cost derivative zrop_compact). It keeps the
+block's constraints, so it has no constraints folder of its own, and ``flow/zrop_compact/level.mk`` passes
+``RECOVERY_LEVEL=zrop_compact``, which makes the leakage recovery the level's last stage: ``make
+zrop_compact-eco2`` writes the recovered layout to ``build/zrop_compact/layout/``, which
+``signoff/zrop_compact.toml`` names, and ``make zrop_compact-checks`` runs the stage margin check on the routed
+database before the recovery and every own check of the recovery's levels on the final layout.
+
+=======================================================  ====================  ================================
+Setting                                                  Block                 ``zrop_compact``
+=======================================================  ====================  ================================
+``utilization``, ``core_size``                           0.52, 272.916 x       0.60, 254.016 x 158.760 um
+                                                         170.640 um
+``west_strip``                                           17 um                 0, ``hiz0`` flush with the west
+                                                                               edge
+``port_strip``                                           16 um                 11.96 um
+``west_pins_above_row``                                                        1, rasterizer pins above the row
+``clock_tree_cells``                                     BUFx4, BUFx8, BUFx12  BUFx8, BUFx12
+``cts_setup_margin``                                     140 ps                150 ps
+=======================================================  ====================  ================================
+
 Checks
 ======
 
@@ -448,18 +509,24 @@ CI runs ``.ci/run``, which calls ``make tools-check ci``. ``make ci`` runs, in t
   ``8_scan_stitch.def``
 - ``eco2-early`` and ``zrop_1100-eco2-early``, the early run of each leakage-recovery level on its base's
   ``8_scan_stitch.def``, since the level keeps its base's placement
+- ``zrop_compact-ci``, the compact level's flow to scan stitching with the floorplan and scan check at 60%,
+  equivalence of its ``8_scan_stitch.v`` with the patched RTL, and the early run on its ``8_scan_stitch.def``.
+  Its bench is that of ``zrop_eco1``, which ``eco1-mutants`` runs.
 
 Dry runs of CI on fresh clones, with an empty home and build folder, passed in 8 min 43 s alone and in
 11 min 52 s beside a sign-off run (commit b7e0802), and in 13 min 43 s beside the record run R20 with the
-early runs of the leakage-recovery levels (commit 318686f).
+early runs of the leakage-recovery levels (commit 318686f). With ``zrop_compact-ci`` a dry run passed in
+16 min 32 s beside a sign-off run (commit cf8a6f6).
 
 The stages check as they go. A constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed or stands outside the core or in a wrong orientation, an unconnected supply, a port without a pin and a
 flop without a scan twin each stop the stage that meets them.
 
-``make signoff`` builds the layouts and views of all five levels (``layout``, ``views``, ``eco1``,
-``zrop_1100-layout``, ``zrop_1100-views``, ``eco2`` and ``zrop_1100-eco2``). It then signs off each level into ``build/signoff/LEVEL`` and
-runs that level's own checks and view checks:
+``make signoff`` builds the layouts and views of all six levels (``layout``, ``views``, ``eco1``,
+``zrop_1100-layout``, ``zrop_1100-views``, ``eco2``, ``zrop_1100-eco2`` and ``zrop_compact-eco2``). It then
+signs off each level into ``build/signoff/LEVEL`` and runs that level's own checks and view checks, in
+``SIGNOFF_LANES`` lanes (2) of ``SIGNOFF_THREADS`` (6) each, since the levels' sign-offs are independent.
+A record run takes one lane, so that no two sign-offs write ``runs/signoff.csv`` at once:
 
 ==================  ===============================  ==============================  ===================================
 Level               Sign-off configuration           Own checks                      View checks
@@ -472,6 +539,8 @@ Level               Sign-off configuration           Own checks                 
 ``zrop_eco2``       ``signoff/zrop_eco2.toml``       ``eco2-own-checks``             ``eco2-views``, ``-check``,
                                                                                      ``-budgets``
 ``zrop_1100_eco2``  ``signoff/zrop_1100_eco2.toml``  ``zrop_1100-eco2-own-checks``   ``zrop_1100-eco2-views``,
+                                                                                     ``-check``, ``-budgets``
+``zrop_compact``    ``signoff/zrop_compact.toml``    ``zrop_compact-checks``         ``zrop_compact-eco2-views``,
                                                                                      ``-check``, ``-budgets``
 ==================  ===============================  ==============================  ===================================
 
@@ -510,6 +579,8 @@ built files, so an entry lists the large ones that its check reads.
   zrop_1100-rc-correlation-again``). It judges M4 alone, because other layers of the level miss without the
   fault, and must say ``FAIL layers: M4``. On a copy it gave ``FAIL layers: M4 +10.43 % beyond 5 %`` and exit
   status 1, and the clean copy passed on M4.
+- ``signoff/zrop_compact.toml`` has ``start_outline_grown``, which grows the die of the level's start DEF by
+  7.5% each way, to 51.76%, and runs the level's floorplan check, which must say ``FAIL utilization``.
 
 A miss that is not yet fixed stands in ``signoff/pending`` with its figure.
 
@@ -561,3 +632,8 @@ The record run R21 and the release run R22 of all five levels ran side by side o
 sign-off at a time behind a file lock, and took 371 and 332 minutes: the layouts of all five levels
 in about 40 minutes, then ten sign-offs of 27 to 36 minutes each, with the own and view checks of one run
 beside the sign-off of the other.
+
+The compact level's layout takes under three minutes from its netlist to the GDS at 8 threads, its recovery
+about 15 minutes beside another recovery, and its whole sign-off about 33 minutes at 6 threads beside the
+sign-off of ``zrop_eco2``, 39 with its own and view checks (runs R24 and R25). With two sign-offs and a
+recovery running side by side the machine had at most 34 GB of memory in use (runs R25 and R26).

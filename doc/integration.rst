@@ -312,8 +312,8 @@ Leakage recovery
 ================
 
 Release 1.4 hands over ``zrop_eco2`` for the 1.0 GHz grade and ``zrop_1100_eco2`` for the 1.1 GHz grade. Each
-is its grade's routed layout with data-path cells changed to slower flavours of the same footprint (14,475 and
-23,290 cells), fill placed again, and nothing else changed: no cell moved, no wire changed, and the clock tree,
+is its grade's routed layout with data-path cells changed to slower flavours of the same footprint, fill placed
+again, and nothing else changed: no cell moved, no wire changed, and the clock tree,
 the clock gates and the synchronizer flops as they were. ``make eco2-views`` and ``make zrop_1100-eco2-views``
 write the set of section Hand-off views to ``build/zrop_eco2/views/`` and ``build/zrop_1100_eco2/views/``.
 
@@ -321,30 +321,99 @@ write the set of section Hand-off views to ``build/zrop_eco2/views/`` and ``buil
 - As before: the outline, the pins and their order, the supply straps and every metal obstruction of the LEF
   abstract. The abstract's obstructions on the threshold implant layers (LVTN, RVTN, SLVTN and their P
   layers) follow the new flavours, so the LEF file itself differs.
-- The SDC views name another register of the same clock as the mean arrival's ``-reference_pin``
-  (``u_hazard/g_entry[6].stored[70]`` on the 1.0 GHz grade, ``u_hazard/g_entry[9].stored[9]`` on the 1.1 GHz
-  grade), since swapped flops lighten their clock leaves. Budgets and clocks are those of section Port
-  budgets.
+- The SDC views may name another register of the same clock as the mean arrival's ``-reference_pin``,
+  since swapped flops lighten their clock leaves (run R26: ``u_hazard/g_entry[6].stored[43]`` on the 1.0 GHz
+  grade, as on its base, and ``u_hazard/g_entry[9].stored[29]`` on the 1.1 GHz grade). Budgets and clocks are
+  those of section Port budgets.
 
-Standard-cell leakage from the power tool at its default activities (run R19, on the layouts that R20, R21
-and R22 built again):
+Release 2.0 holds the recovery's guard on sign-off's extraction (run R23), so both layouts change again: 13,848
+and 21,757 cells take another flavour, against 14,475 and 23,290 in release 1.4 (run R26). Standard-cell
+leakage from the power tool at its default activities (run R26):
 
 ================  ========================  ========================
 Grade             SS, 100 C                 TT, 25 C
 ================  ========================  ========================
-1.0 GHz           858.4 to 665.1 uW         121.1 to 92.4 uW
-1.1 GHz           1,425.1 to 908.1 uW       212.4 to 131.6 uW
+1.0 GHz           858.4 to 672.3 uW         121.1 to 93.4 uW
+1.1 GHz           1,425.1 to 927.6 uW       212.4 to 134.1 uW
 ================  ========================  ========================
 
-On the workload at SS (sign-off, runs R20 and R22) the 1.0 GHz grade draws 119.6 mW and the 1.1 GHz grade
-131.8 mW, the macros' share unchanged, and the static IR drop is 0.88% and 1.63%. The
-slower cells leave setup slack at SS of +71.7 and +60.2 ps and hold at FF of +7.2 and
-+6.3 ps. The clock tree is unchanged, and its figures measured again on extracted wires are 335.1 ps of insertion
+On the workload at SS (sign-off, run R26) the 1.0 GHz grade draws 119.6 mW and the 1.1 GHz grade 131.9 mW,
+the macros' share unchanged, and the static IR drop is 0.88% and 1.63%. The slower cells leave setup slack at
+SS of +71.6 and +63.1 ps and hold at FF of +7.2 and +6.2 ps. The clock tree is unchanged, and its figures measured again on extracted wires are 335.1 ps of insertion
 delay and 31.1 ps of skew on the 1.0 GHz grade and 319.1 and 29.7 ps on the 1.1 GHz grade, with port registers
-within 10.4 and 11.2 ps of the mean. The timing models meet every port budget. Slower cells at the inputs give
-the early margins more room (AXI inputs 4.6 ps against 1.0 ps on the 1.0 GHz grade, and 10.6 ps against 1.0 ps on the
-1.1 GHz grade), and the late margins of the 1.1 GHz grade shrink (AXI inputs 78.9 ps against 87.1 ps).
+within 10.4 and 11.2 ps of the mean. The timing models meet every port budget, with the
+smallest early margins at the AXI inputs (3.0 ps on the 1.0 GHz grade and 10.4 ps on the 1.1 GHz grade, run R26).
 
+
+Compact part zrop_compact
+=========================
+
+``zrop_compact`` is the layout for the lower-cost part: the function of release 1.1 at 1.0 GHz with the ports,
+port budgets, clocks and modes of the 1.0 GHz grade, on a die 13.1% smaller. Eight units on a GPU save about
+51,000 um2 of die against ``zrop_eco2``. It is not pin-compatible with the other levels in place, since its
+outline and pin positions differ, but every port, its edge and its order are the same. ``make
+zrop_compact-eco2-views`` writes the set of section Hand-off views to ``build/zrop_compact/views/`` from its
+recovered layout, and ``make zrop_compact-eco2-views-check`` and ``-budgets`` check them.
+
+The LEF abstract is a ``BLOCK`` of 258.336 x 163.080 um (42,129 um2) with its origin at the southwest corner,
+the core 2.16 um inside on every side, as on the other levels. The pins:
+
+======  =====  ====  ===========================  ========================================
+Edge    Layer  Pins  Span from the west or south  Interface
+======  =====  ====  ===========================  ========================================
+North   M5     594   112.1 to 254.1 um            AXI4, over the staging buffers
+West    M4     166   96.9 to 158.7 um             rasterizer, above the macro row
+East    M4     38    50.6 to 112.5 um             shader dispatch
+South   M5     130   3.2 to 248.2 um              ``clk``, ``rst_n``, ring, scan, ``test_mode``
+======  =====  ====  ===========================  ========================================
+
+The rasterizer pins stand in the north part of the west edge, because the macro row stands flush with the
+west edge below them. VDD and VSS reach the block as vertical M9 straps, 1.6 um wide at 10 um pitch, as on the
+other levels.
+
+At SS on extracted wires (run R25) the tree gives 321.1 ps of insertion delay, 32.5 ps of skew and port
+registers within 13.5 ps of the mean arrival. Setup slack at SS is +84.6 ps and hold at FF +7.0 ps. On the
+workload at SS the part draws 119.6 mW, 104.3 mW of it in the macros at the specification's figures, and the
+static IR drop is 1.17% (7.4 mV) from the M9 pins. Standard-cell leakage is 681.7 uW at SS and 95.1 uW at TT
+after the recovery. The SDC views name ``u_fill_evict/u_compress/quad_max_1[0][23]`` as the ``clk``
+reference register.
+
+The timing models leave these margins, in ps, worst over SS, TT and FF (run R25):
+
+============  ==========  ===========  ===========  ============
+Interface     Input late  Input early  Output late  Output early
+============  ==========  ===========  ===========  ============
+Rasterizer    174.9       10.0         373.8        73.7
+Dispatch      117.8       24.7         208.7        74.4
+AXI           127.3       4.2          134.2        68.1
+Ring          4,682.4     24.6         5,538.0      67.9
+============  ==========  ===========  ===========  ============
+
+The early margin of the AXI read data inputs is thin, as on the other levels.
+
+
+Slow wires
+==========
+
+The recovery's guard assumes a slow wire corner of 10% on every resistance and capacitance and coupling
+counted at 1.5 times. Timed so on each layout for integration, on its OpenRCX view (``make slow-wires``),
+some endpoints fall below zero. These are estimates on our own assumptions, not targets, and the macro terms
+add the macros' typical-only views (55 ps at reads, 20 ps at writes):
+
+==================  ==================  ===================  =========================
+Layout              Worst slack         Endpoints below 0    With the macro terms
+==================  ==================  ===================  =========================
+``zrop_eco2``       -45.0 ps            12 (7 macro reads,   25 reads, 7 writes
+                                        5 macro writes)
+``zrop_1100_eco2``  -30.3 ps           48 (44 registers,    10 reads, 7 writes
+                                        4 macro writes)
+``zrop_compact``    -126.5 ps           30 (20 registers,    21 reads, 9 writes
+                                        9 reads, 1 write)
+==================  ==================  ===================  =========================
+
+The guard is measured on the base layout, and the slower drivers of the recovered layout lose more on slow
+wires than the base's did, so the guard does not bound the recovered layout. Chip timing that uses a slow
+wire corner should expect these paths.
 
 Estimates
 =========

@@ -1142,8 +1142,227 @@ A swap stands only if, after it, every endpoint in both modes keeps:
   reads.
 
 The guard covers what sign-off leaves out: one nominal extraction at every corner, no crosstalk delay, and
-typical views of the macros. It is measured on each base layout with 10% more wire resistance and capacitance
-and coupling counted at 1.5 times, per class of endpoint (registers and ports, macro reads, macro writes), and
-the macro classes add 55 and 20 ps for the macros' typical views (layout flow notes, section Leakage
-recovery). The aim is to halve the standard-cell leakage at SS on each grade. Where the rules stop the
-recovery earlier, the run record gives the figure reached and the rule that stops it.
+typical views of the macros. It is measured on each base layout's OpenRCX extraction, the one that sign-off
+times, with 10% more wire resistance and capacitance and coupling counted at 1.5 times, per class of endpoint
+(registers and ports, macro reads, macro writes), and the macro classes add 55 and 20 ps for the macros'
+typical views (layout flow notes, section Leakage recovery). The aim is to halve the standard-cell leakage at
+SS on each grade. Where the rules stop the recovery earlier, the run record gives the figure reached and the
+rule that stops it.
+
+
+Die-cost derivative zrop_compact
+================================
+
+Eight units sit on every GPU, so each square micron of the block counts eight times in the die. The level
+``zrop_compact`` is the same block on a smaller outline for a lower-cost part: the function of release 1.1,
+the clocks, modes, ports, port budgets and targets of ``zrop`` at 1.0 GHz, and a new layout. The five
+released levels stay as they are and rebuild with their netlist and LEF hashes.
+
+- The RTL and bench are the frozen ones with the ECO 1 patches applied to a copy, as ``zrop_eco1`` and
+  ``zrop_1100`` build them. No RTL change was needed.
+- The constraints are those of ``zrop``. The level's settings stand in ``flow/zrop_compact/settings.tcl``.
+- The leakage recovery of ECO 2 is the level's last stage, on its own routed database, with its own guard
+  measurement and stage tables. The recovered layout is the level's final layout, and sign-off runs on it.
+- The limits are ``signoff/zrop_compact.limits.toml``: those of ``zrop`` with the die area at most 42,700 um2.
+
+Outline
+-------
+
+For this level a starting utilization of 60% replaces the 52% of the block. It is counted as the block counts
+it, cell and macro area over core area on the scan-inserted netlist, and the floorplan check holds the level
+to it. The outline was fixed from this level's netlist before its first layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``zrop``
+     - ``zrop_compact``
+   * - Cells on the scan-ready netlist (um2)
+     - 9,870.4
+     - 9,846.9
+   * - Macros (um2)
+     - 14,348.0
+     - 14,348.0
+   * - Starting utilization
+     - 51.95%
+     - 60.00%
+   * - Core (um)
+     - 272.916 x 170.640
+     - 254.016 x 158.760
+   * - Die (um)
+     - 277.236 x 174.960
+     - 258.336 x 163.080
+   * - Die area (um2)
+     - 48,505
+     - 42,129
+
+The core is 1.6:1, rounded to whole sites (0.054 um) and rail pairs (0.54 um), inside a die 2.16 um larger
+on each side. The die is 13.1% smaller than the block's.
+
+Floorplan
+---------
+
+The block's arrangement does not fit. Across 254 um the row of eight 256 x 128 macros (133.8 um) with its
+20 um pair channels, 1 um gaps and 17 um west and east strips leaves 4.3 um for the middle strip, under the
+18 um that a row of taps and two halos need. Down 159 um the 16 um port strip, the staging pair (46.8 um)
+and the row (84 um) leave 12 um in all. Two 84 um macros cannot stack and a turned macro puts its M4 pins on
+a horizontal edge, so the macros still stand in one row.
+
+::
+
+                                  north: axi_* pins
+   +--------------------------------------------------------------------+
+   | input       tags, in-flight table,     | AXI port registers |   e  |
+   | stage       AXI master, tile buffer,   [stage_fill|stage_evict]  a  |
+   | (rast_*     compress, decompress       [          |           ]  s  |
+   |  pins)                                  fill and evict logic     t  |
+   |[hiz0|hiz1][hiz2|hiz3] tags [bank0|bank1][bank2|bank3]  dispatch     |
+   |[    |    ][    |    ]  rmw [     |     ][     |     ]  queue        |
+   | ring node, registers, reset synchronizers                           |
+   +--------------------------------------------------------------------+
+   southwest: clk, rst_n              south: ring_*, scan_*, test_mode
+
+- The row stands flush with the west edge. That gives the middle strip, between ``hiz3`` and ``bank0``,
+  21.3 um and rows for taps. The input stage moves into the band above ``hiz0``, at the north end of the west
+  edge, where the rasterizer pins now stand. S1 reads the HiZ store through the address pins at the top of
+  the upright HiZ macros, which face that band, and the tags that it compares against stand in the same band.
+- The port strip is 11.96 um deep, so that the row has bands of 8.0 um below and above it. The south band
+  holds the ring node, the registers and the reset synchronizers, as in the block. The band above is 4 um of
+  rows between the halos, under the staging pair, and it joins the bank channels to the fill and eviction
+  logic. The AXI port registers need 217 um2, and the port strip over the pair has 898 um2 of rows.
+- The pair channels keep the block's 20 um. Each macro pin edge carries 138 inputs (264 on a staging buffer)
+  at about five delay cells each for the macros' 55 ps hold time, 50 um2 on a 84 um edge (96 um2 on a
+  46.8 um edge), which the 3 um strip kept along each pin edge holds at 80% fill. The rest of the channel
+  holds the HiZ entry select and the bank merge.
+- The tags and the in-flight table (about 8,070 flops, 2,905 um2 of flops) cannot go in the middle strip,
+  which has 1,470 um2 of rows. They fill the band west of the staging pair with the AXI master, the tile
+  buffer, the compressor and the decompressor.
+- The dispatch queue keeps the 17 um east strip beside ``bank3``.
+
+The regions and what they hold on the routed layout before the recovery (run R25, ``make
+zrop_compact-floorplan-regions``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Rows (um2)
+     - Cells (um2)
+     - Fill
+     - Largest units
+   * - Band west of the staging pair
+     - 9,096
+     - 5,516
+     - 61%
+     - in-flight table, tags, fill and evict, AXI master
+   * - Middle strip, ``hiz3`` to ``bank0``
+     - 1,470
+     - 964
+     - 66%
+     - tags, bank access
+   * - HiZ channels (two)
+     - 2,688
+     - 1,047
+     - 39%
+     - HiZ test, in-flight table
+   * - Bank channels (two)
+     - 2,688
+     - 1,062
+     - 40%
+     - fill and evict, bank access
+   * - South band
+     - 1,716
+     - 680
+     - 40%
+     - ring node, registers
+   * - East strip
+     - 1,260
+     - 447
+     - 35%
+     - dispatch queue
+   * - Band east of the staging pair
+     - 1,716
+     - 597
+     - 35%
+     - fill and evict, AXI master
+   * - Pair channel, band under the pair, port strip
+     - 2,093
+     - 734
+     - 35%
+     - AXI master, fill and evict
+
+Pins keep their edges and their order. The rasterizer pins take the west edge above the row (96.9 to
+158.7 um, 0.38 um pitch), the AXI pins the north edge over the staging pair and 30 um beyond it on each side
+(0.24 um pitch), the dispatch pins the middle of the east edge and the ring and scan pins the south edge.
+
+Path budgets
+------------
+
+The floorplan moves three paths that the pipeline needs in one cycle. At SS a wire on M4 with a BUFx4 every
+100 to 150 um takes about 0.6 ps a micron (the kit's Liberty and the flow's layer values), and a cycle leaves
+about 810 ps of logic and wire (section Budgets, Cycle). The table gives each path's longest distance in the
+floorplan and its wire share, with the slack that it had on the block's final layout and has on this
+level's (runs R22 and R25, flow's timer at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - From, to
+     - Longest distance (um)
+     - Wire (ps)
+     - ``zrop`` final slack (ps)
+     - ``zrop_compact`` placed, final slack (ps)
+   * - S1 tag compare
+     - input stage, every tag, ``r1_hit``
+     - 230
+     - 140
+     - 153.5
+     - 224.5, 169.4
+   * - S3 hazard compare against 16 entries
+     - S2 key in the HiZ channels, every entry, hold and entry dependencies
+     - 260
+     - 160
+     - 183.1
+     - 272.4, 224.2
+   * - S3 to S4
+     - S3 registers, bank address select, address pins at the foot of the upside-down banks
+     - 270
+     - 160
+     - 196.1
+     - 272.3, 202.6
+
+Each keeps more than 150 ps, so none of them needed a register or a floorplan change.
+
+Clock tree, power grid and margins
+----------------------------------
+
+The tree spans about 413 um of Manhattan distance, 30 um less than on the block. With the block's tree cells
+the latest sinks, behind the clock gates of the tag lines, hung on BUFx4 leaves and reached 349.7 ps, 0.3 ps
+under the insertion limit. This level's tree starts at BUFx8, and its latest sink comes at 321.1 ps (runs R24
+and R25).
+
+The power grid is the block's, with the same macro power (8 and 6 mW, 76 mW in all). Its static drop on the
+routed layout was 1.26% (7.9 mV) of the 3% allowed (run R24, sign-off's IR check) and 1.17% on the final layout
+(run R25), so strap pitch and width stay.
+
+The stage margins are set on this level's routed database before the recovery, and the recovery only reads
+them. Margins measured after it would return the margins given, because it holds each endpoint to its stage
+slacks less the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin (ps)
+     - Largest loss before the recovery, run R25 (ps)
+   * - Placement
+     - 180
+     - 159.5
+   * - Clock tree
+     - 150
+     - 138.9
+   * - Global route
+     - 70
+     - 37.2

@@ -193,3 +193,38 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - 0; none rerouted on the recovered levels
      - 0
      - 10,938, 10,940, 11,243, 10,940, 11,243 / 14,348
+   * - R23 timer correlation
+     - the five layouts of R22 timed again by the flow's timer on sign-off's and its own extraction; a trial of
+       the recovery with its guard on sign-off's extraction on ``zrop_1100``
+     - flow's timer within about 1 ps of sign-off on the same extraction, up to 25.4 ps pessimistic on its own;
+       trial +63.1 (``zrop_1100_eco2``)
+     - 0
+     - trial +6.2
+     -
+     -
+     - no new layout
+   * - R24 floorplan of ``zrop_compact``
+     - four trial layouts on one floorplan, from the netlist to GDS; trial 1 timed by sign-off (eight checks)
+     - +127.8 placed; +94.7 (trial 1), +73.8 (trials 3, 4) final, flow's; +106.3 sign-off on trial 1
+     - 0
+     - +5.6, +6.6
+     - 43 and 54 tracks, no edge short
+     - 0
+     - 11,076 / 14,348, die 42,129 um2
+   * - R25 ``zrop_compact`` closed
+     - trial 4 with the recovery, views, whole sign-off, own and view checks, in the working build
+     - +84.6 (sign-off)
+     - 0
+     - +7.0
+     - 54 tracks, no edge short
+     - 0
+     - 11,047 / 14,348, die 42,129 um2
+   * - R26 recovered levels rebuilt
+     - ``zrop_eco2`` and ``zrop_1100_eco2`` with the guard on sign-off's extraction, whole sign-off, own and view
+       checks, in the working build
+     - +71.6 (``zrop_eco2``), +63.1 (``zrop_1100_eco2``)
+     - 0
+     - +7.2, +6.2
+     - none rerouted
+     - 0
+     - 10,940, 11,243 / 14,348 (same footprints)

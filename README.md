@@ -7,76 +7,103 @@ dispatch. The cache fills from and writes back to the GPU L2 over a 256-bit AXI4
 base-plus-delta compression. Configuration arrives on a daisy-chained register ring.
 
 The block is built flat on ASAP7 with ten SRAM macros, at 1.0 GHz (level `zrop`, `zrop_eco1`, its
-functional ECO, and `zrop_eco2`, its leakage recovery) and at 1.1 GHz (level `zrop_1100` and its leakage
-recovery `zrop_1100_eco2`).
+functional ECO, and `zrop_eco2`, its leakage recovery), at 1.1 GHz (level `zrop_1100` and its leakage
+recovery `zrop_1100_eco2`), and at 1.0 GHz on a 13% smaller die for a lower-cost part (level `zrop_compact`).
 
 ![Floorplan of the routed block: macros, cells by unit, clock root and pin sides](doc/layout.png)
 
 The picture shows the routed layout of release 1.0. ECO 1 changes it in place: 64 cells added in free sites
 and 38 removed, no other cell moved. ECO 2 then gives data-path cells slower flavours of the same footprint
 and moves no cell. The 1.1 GHz grade has a layout of its own on the same floorplan
-([picture](doc/layout_1100.png)).
+([picture](doc/layout_1100.png)), and the compact part one on a floorplan of its own
+([picture](doc/layout_compact.png)).
 
-**Status of release 1.4: not signed off.** Release 1.4 adds the leakage recovery, ECO 2, as two levels on
-the routed databases of the released grades: `zrop_eco2` on `zrop_eco1`, which is now the 1.0 GHz layout for
-integration, and `zrop_1100_eco2` on `zrop_1100`, the 1.1 GHz one. Standard-cell leakage at SS falls by
-22.5% on the 1.0 GHz grade and 36.3% on the 1.1 GHz grade (run R19), short of the half aimed at: the guard
-that covers what sign-off leaves out holds most SLVT cells of the 1.0 GHz grade, the stage margins of
-requirement 5 hold the 1.1 GHz grade, and the clock tree, which is never swapped, keeps a third of what is
-left. `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. `make signoff` builds and signs off all five levels
-from a clean checkout. The record run R21 and the release run R22, each from a clean checkout of commit
-0d63b56 in an empty build folder, rebuilt every layout with its release hashes and passed the sign-off
-command (SIGNOFF PASS) at all five levels, under the record and the release bars, with every own check and
-view check but one. The layer RC correlation of requirement 4 stays missed on every level and stands in
-`signoff/pending`.
+**Status of release 2.0: in progress, not signed off.** Release 2.0 adds `zrop_compact`, the die-cost
+derivative: the function of release 1.1 at 1.0 GHz on a die of 42,129 um2 at 60% starting utilization, 13.1%
+under the 48,505 um2 of the other levels, with the leakage recovery as its last stage. The recovery now holds
+its guard on sign-off's extraction (run R23), which changes the netlists of `zrop_eco2` and `zrop_1100_eco2`
+(run R26); `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. On the working build of this commit the compact
+level passes every sign-off check but `record` (it has no row in `runs/signoff.csv` yet), and the two
+recovered levels pass the sign-off command. The record run and the release run of release 2.0 have not been
+made, so the figures below come from runs R25 and R26 in the working build, not from a clean checkout. The
+layer RC correlation of requirement 4 stays missed on every level and stands in `signoff/pending`.
 
 ## Targets and results
 
-Measured on the release run R22 (`runs/r22_release.rst`): the whole sign-off of the five levels under the
-release bars from a clean checkout of commit 0d63b56 in an empty build folder; the record run R21 measured the
-same figures. The two leakage-recovery levels are the layouts for integration, and their figures equal
-those of R20. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF.
-SRAM timing and power rest on typical-only models, so macro-path, power and IR figures are estimates. Leakage
-is the power tool's at its default activities (run R19).
+Measured in the working build of the commit that holds this section: `zrop_compact` in run R25
+(`runs/r25_compact_closure.rst`), `zrop_eco2` and `zrop_1100_eco2` in run R26 (`runs/r26_recovery_rebuilt.rst`),
+each with its whole sign-off, own checks and view checks. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also
+at FF. SRAM timing and power rest on typical-only models, so macro-path, power and IR figures are estimates.
+Leakage is the power tool's at its default activities.
 
-| Target | Limit | 1.0 GHz, `zrop_eco2` (R22) | 1.1 GHz, `zrop_1100_eco2` (R22) | Checked by |
-|---|---|---|---|---|
-| Setup, func mode, 30 ps uncertainty | slack >= 0 | +71.7 ps at 1.0 ns (`zrop_eco1`: +70.7) | +60.2 ps at 0.908 ns (`zrop_1100`: +63.4) | sign-off slack |
-| Hold, every corner, 8 ps uncertainty | slack >= 0 | +7.2 ps (FF) | +6.3 ps (FF) | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +4.62 ns | setup +4.64 ns | sign-off slack |
-| Core clock insertion delay, all sinks with macros | <= 350 ps | 335.1 ps | 319.1 ps | `scripts/clock_figures.tcl` |
-| Core clock skew | <= 80 ps | 31.1 ps | 29.7 ps | `scripts/clock_figures.tcl` |
-| Port registers from the mean clock arrival | 5% of the period | 10.4 ps (50 ps) | 11.2 ps (45.4 ps) | `scripts/clock_figures.tcl`, sign-off clocks |
-| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; smallest margins AXI input 139.7 ps late, 4.6 ps early (was 1.0) | met; smallest margins AXI input 78.9 ps late (was 87.1), 10.6 ps early (was 1.0) | sign-off sdc; `make eco2-views-budgets`, `make zrop_1100-eco2-views-budgets` |
-| SLVT share of instances | <= 28% | 7.21% (`zrop_eco1`: 11.14%) | 9.47% (`zrop_1100`: 19.98%) | `scripts/slvt_share.py` |
-| Standard-cell leakage at SS, 100 C | half of the base's (aim) | **665.1 uW, 22.5% below 858.4** | **908.1 uW, 36.3% below 1,425.1** | `make eco2-leakage` |
-| Standard-cell leakage at TT, 25 C | (reported) | 92.4 uW (121.1) | 131.6 uW (212.4) | `make eco2-leakage` |
-| Static IR drop per rail, macros at 8/6 and 8.8/6.6 mW | <= 3% | 0.88% (5.5 mV) | 1.63% (10.3 mV) | sign-off ir |
-| Power on the workload, SS | not above the base's (goal) | 119.6 mW (119.9) | 131.8 mW (132.6) | sign-off power, goals |
-| No cell added, removed or moved, no net rerouted | 0 (goals) | 0; 14,475 cells of another flavour | 0; 23,290 cells of another flavour | sign-off frozen, goals |
-| Starting utilization on the frozen outline | 52% | 51.95% | 52.00% | `scripts/check_floorplan.py` |
-| Outline (locked goal) | die <= 48,506 um2 | die 277.236 x 174.960 um (48,505 um2) | the same | sign-off goals |
-| Signal layers M1 to M7, M8 and M9 power only | as stated | met | met | sign-off routing, floorplan check |
-| Hit throughput | 100% | 100% | 100% | bench workload |
-| Hit write latency | <= 9 cycles | 8 | 8 | bench workload |
-| Stage margins (requirement 5) | final slack no worse than each stage less its margin | met: losses 142.0, 108.9, 69.0 ps against 180, 140, 70 | met: losses 169.6, 128.3, 69.5 ps against 180, 140, 70 | `scripts/stage_margins.py` |
-| Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **17 beyond 5% (largest +8.7%)** | **10 beyond 5% (largest -7.2%)** | `scripts/rc_correlation.py` |
-| Layer RC against extraction, layers | each within 5% | **M2 to M7 beyond** (+8.9, +11.1, +5.4, -16.7, +19.9, +17.2%) | **M5 -22.3%, M6 +12.1% beyond** | `scripts/rc_correlation.py` |
-| Equivalence | netlist equal to the RTL | recovered netlist to the patched RTL | recovered netlist to the patched RTL | sign-off equiv, rtl |
-| DRC, LVS, router | clean | 0 violations, LVS pass, 0 router markers | 0 violations, LVS pass, 0 router markers | sign-off drc, lvs, routing |
-| Coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.93% and 99.50%; 30 of 30 and 20 of 20 | 99.93% and 99.50%; 30 of 30 and 20 of 20 | sign-off coverage, mutants |
-| Own checks seen to fail | every check | a synchronizer flop in the swap list; 12 faults on `zrop`, one on ECO 1 | a synchronizer flop in the swap list; the layer RC fault on `zrop_1100` | sign-off faults |
-| Size | about 50,000 placed instances (requirements' estimate), about 71,000 (corrected plan, ZROP specification, section Size) | **72,462 placed cells** (58,190 synthesized, 17,560 flops) | **75,836 placed cells** (58,414 synthesized) | sign-off placement, size |
-
-The grade places about 3,400 more cells than ECO 1: repair works harder at the shorter period, and hold repair
-beside the macros puts its delay cells on more branches (run R11). The locked ceiling of 100,000 is about 1.4
-times the corrected plan of 71,000 and twice the requirements' estimate.
+| Target | Limit | 1.0 GHz compact, `zrop_compact` (R25) | 1.0 GHz, `zrop_eco2` (R26) | 1.1 GHz, `zrop_1100_eco2` (R26) | Checked by |
+|---|---|---|---|---|---|
+| Setup, func mode, 30 ps uncertainty | slack >= 0 | +84.6 ps at 1.0 ns | +71.6 ps at 1.0 ns (`zrop_eco1`: +70.7) | +63.1 ps at 0.908 ns (`zrop_1100`: +63.4) | sign-off slack |
+| Hold, every corner, 8 ps uncertainty | slack >= 0 | +7.0 ps (FF) | +7.2 ps (FF) | +6.2 ps (FF) | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +4.67 ns | setup +4.62 ns | setup +4.64 ns | sign-off slack |
+| Core clock insertion delay, all sinks with macros | <= 350 ps | 321.1 ps | 335.1 ps | 319.1 ps | `scripts/clock_figures.tcl` |
+| Core clock skew | <= 80 ps | 32.5 ps | 31.1 ps | 29.7 ps | `scripts/clock_figures.tcl` |
+| Port registers from the mean clock arrival | 5% of the period | 13.5 ps (50 ps) | 10.4 ps (50 ps) | 11.2 ps (45.4 ps) | `scripts/clock_figures.tcl`, sign-off clocks |
+| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; smallest margins AXI input 127.3 ps late, 4.2 ps early | met; AXI input 152.7 ps late, 3.0 ps early | met; AXI input 87.1 ps late, 10.4 ps early | sign-off sdc; `make ...-views-budgets` |
+| SLVT share of instances | <= 28% | 6.43% (12.56% before the recovery) | 7.53% (`zrop_eco1`: 11.14%) | 10.14% (`zrop_1100`: 19.98%) | `scripts/slvt_share.py` |
+| Standard-cell leakage at SS, 100 C | half of the base's (aim) | **681.7 uW, 29.0% below 959.7** | **672.3 uW, 21.7% below 858.4** | **927.6 uW, 34.9% below 1,425.1** | `make ...-eco2-leakage` |
+| Standard-cell leakage at TT, 25 C | (reported) | 95.1 uW (139.8) | 93.4 uW (121.1) | 134.1 uW (212.4) | `make ...-eco2-leakage` |
+| Static IR drop per rail, macros at 8/6 and 8.8/6.6 mW | <= 3% | 1.17% (7.4 mV) | 0.88% (5.5 mV) | 1.63% (10.3 mV) | sign-off ir |
+| Power on the workload, SS | (reported); not above the base's (goal of the ECO levels) | 119.6 mW | 119.6 mW (119.9) | 131.9 mW (132.6) | sign-off power, goals |
+| Starting utilization | 60% (compact), 52% (others) | 60.00% | 51.95% | 52.00% | `scripts/check_floorplan.py` |
+| Outline (locked goal) | die <= 42,700 um2 (compact), <= 48,506 um2 | 258.336 x 163.080 um (42,129 um2) | 277.236 x 174.960 um (48,505 um2) | the same as `zrop_eco2` | sign-off goals |
+| Signal layers M1 to M7, M8 and M9 power only | as stated | met | met | met | sign-off routing, floorplan check |
+| Hit throughput, hit write latency | 100%, <= 9 cycles | 100%, 8 | 100%, 8 | 100%, 8 | bench workload |
+| Stage margins (requirement 5), final layout | final slack no worse than each stage less its margin | met: 178.3, 138.9, 69.5 ps against 180, 150, 70 (before the recovery 159.5, 138.9, 37.2) | met: 161.6, 132.8, 69.0 ps against 180, 140, 70 | met: 168.8, 128.6, 69.5 ps against 180, 140, 70 | `scripts/stage_margins.py` |
+| Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **23 beyond 5% (largest +22.1%)** | **19 beyond 5% (largest +8.1%)** | **13 beyond 5% (largest -9.3%)** | `scripts/rc_correlation.py` |
+| Layer RC against extraction, layers | each within 5% | **M2, M3, M5, M6, M7 beyond** | **M2 to M7 beyond** | **M5 -22.8%, M6 +12.4% beyond** | `scripts/rc_correlation.py` |
+| Equivalence, DRC, LVS, router | equal to the RTL; clean | met | met | met | sign-off equiv, rtl, drc, lvs, routing |
+| Record of the figures | within 2% of `runs/signoff.csv` | **no row yet** (record run not made) | met | met | sign-off record |
+| Size | about 71,000 placed instances (corrected plan) | 73,158 placed cells | 72,462 placed cells | 75,836 placed cells | sign-off placement, size |
 
 ## Closed and open
 
-`zrop` and `zrop_eco1` are unchanged from releases 1.0 and 1.1, and `zrop_1100` from release 1.2: R21 and
-R22 rebuilt them from a clean checkout with the netlist and LEF hashes of those releases, and all five levels
-pass the sign-off command.
+`zrop`, `zrop_eco1` and `zrop_1100` are unchanged from releases 1.0, 1.1 and 1.2. The pin rule that the compact
+level needs left stage 3 of `zrop` and `zrop_1100` byte for byte as it was, and the GDS is now written without
+time stamps, so that every view, the GDS included, repeats from run to run.
+
+Closed in release 2.0 so far:
+
+- The timer correlation of the five released layouts (run R23): on the same extraction the flow's timer gives
+  sign-off's slack within about 1 ps, and the 24 ps of DR-23 and the 3.2 ps of the pending guard row come from
+  the router's extraction, which carries 8.1% more net capacitance than OpenRCX. The recovery now measures
+  and holds its guard on sign-off's extraction, with the stage floors on the flow's (run R26), and the row
+  `eco2_guard_timer` is closed.
+- The level `zrop_compact` on its own locked limits, at 60% on a die of 42,129 um2, with a floorplan designed
+  for the outline (ZROP specification, section Die-cost derivative zrop_compact; runs R24 and R25): every
+  target of the specification met at 1.0 GHz in both modes, hold at FF, the floorplan rules on the final
+  layout, the recovery as its last stage, and its stage margins set before the recovery.
+- The slow-wire timing of each layout for integration, an estimate on our own assumptions
+  (`doc/integration.rst`, section Slow wires).
+- `make signoff` builds and signs off six levels, in two lanes of sign-off.
+
+Open:
+
+- **Record and release runs of release 2.0** have not been made. The compact level fails the sign-off
+  command's `record` check until a record run writes its row, and the GDS hashes of release 2.0 come from the
+  release run.
+- **Layer RC correlation** (`signoff/pending`) on every level, after five attempts. The block is not signed
+  off.
+- **Leakage aim** (`signoff/pending`): half the standard-cell leakage at SS is reached on no level (29.0% on
+  the compact part, 21.7% and 34.9% on the two grades). The guard on sign-off's extraction is larger than
+  before (143.7 ps at registers on `zrop_eco2`), so the 1.0 GHz grade saves a little less than in release 1.4.
+- Under the guard's own slow-wire assumption some endpoints of every recovered layout fall below zero
+  (`doc/integration.rst`), because the guard is measured on the base layout and does not bound the recovered
+  one.
+- Size: each level places more cells than the requirements' estimate of 50,000 and the corrected plan of
+  about 71,000 (ZROP specification, section Size).
+- The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
+  RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
+  rasterizer and AXI inputs keep only a few ps of their hold budget in the timing models at FF (estimates).
+- How far the chip's clock slew at `clk` moves hold at FF has not been measured; the integration notes ask
+  for flat hold timing at FF on the chip.
+- The flow's stages keep their own timer set-up, which is up to 7.6 ps pessimistic at gates whose inputs
+  carry one net (run R23). Taking the recovery's setting into the stages would change every level's netlist.
 
 Closed in release 1.4:
 
@@ -94,27 +121,6 @@ Closed in release 1.4:
   placed instances. The scripts lost their module docstrings.
 - The record run R21 and the release run R22 of all five levels, each from a clean checkout and an empty
   build folder: SIGNOFF PASS at every level under both bars, every figure of `runs/signoff.csv` unchanged.
-
-Open:
-
-- **Leakage aim** (`signoff/pending`): half the standard-cell leakage at SS is not reached, 22.5% and 36.3% (run R19). The guard
-  stops the 1.0 GHz grade (170.5 uW of refused moves had their own slack under it) and the global route's
-  margin the 1.1 GHz grade (231.9 uW), and the clock tree keeps 261.6 and 301.5 uW. The guard rests on our own
-  assumptions of a 10% wire corner and coupling at 1.5 times.
-- **Layer RC correlation** (`signoff/pending`) on every level, after five attempts. The path half needs an
-  estimate that lays the router's length and follows each net's own capacitance per um, and the per-layer
-  half misses on the estimate's added wire (M2, M6) and the router's layer use (M5, M7). The block is not
-  signed off.
-- Size: each level places more cells than the requirements' estimate of 50,000 and the corrected plan of
-  about 71,000 (ZROP specification, section Size).
-- The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
-  RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
-  rasterizer and AXI inputs keep only a few ps of their hold budget in the timing models at FF (estimates).
-- How far the chip's clock slew at `clk` moves hold at FF has not been measured; the integration notes ask
-  for flat hold timing at FF on the chip.
-- The guard holds on the flow's timer, which the stage margin check reads (`signoff/pending`). On the 1.1 GHz grade sign-off's
-  worst setup slack fell from +63.4 to +60.2 ps, under the register guard of 66.9 ps, because the two timers
-  differ by a few ps (run R20).
 
 The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch, and
 the 1.1 GHz grade uses ECO 1's patched RTL unchanged. ECO 2 changes no RTL.
@@ -156,10 +162,10 @@ Closed in release 1.2:
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets, size, the 1.1 GHz grade, the leakage recovery |
+| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets, size, the 1.1 GHz grade, the leakage recovery, the compact part's outline, floorplan and path budgets |
 | `doc/interface.rst` | ZROP interface: ports, registers, ring protocol, resets, what happens when requests meet |
-| `doc/integration.rst` | ZROP integration notes: views, port timing, clock, resets, ring, power, keep-outs, the eight instances, the 1.1 GHz grade, the leakage recovery |
-| `doc/flow.rst` | Layout flow notes for the next block: stages, the ECOs, the leakage recovery and its guard, settings, derived levels, checks, run times |
+| `doc/integration.rst` | ZROP integration notes: views, port timing, clock, resets, ring, power, keep-outs, the eight instances, the 1.1 GHz grade, the leakage recovery, the compact part, slow-wire estimates |
+| `doc/flow.rst` | Layout flow notes for the next block: stages, the ECOs, the leakage recovery and its guard, settings, derivative outlines, derived levels, checks, run times |
 | `doc/design_review.rst` | Design review findings, their fixes and the tests that cover them |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -171,15 +177,17 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`, about 14 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns; the early sign-off of `zrop_eco2` and `zrop_1100_eco2` on their bases' placed DEFs |
+| `make ci` | The test command (CI runs it through `.ci/run`, about 14 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns; the early sign-off of `zrop_eco2` and `zrop_1100_eco2` on their bases' placed DEFs; the flow, floorplan check at 60%, equivalence and early sign-off of `zrop_compact` |
 | `make layout` | RTL to routed GDS of release 1.0 in `build/flow/final/` |
 | `make views` | Hand-off views of the 1.0 layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make eco1` | ECO 1: patched copies, synthesis of the patched RTL, the netlist change (`make eco1-patch`) and its layout on the 1.0 database in `build/eco1/layout/` |
 | `make eco1-views`, `make eco1-own-checks` | After `make eco1`: the hand-off views of the ECO 1 layout in `build/eco1/views/`, and the project's layout checks on it |
 | `make eco2`, `make zrop_1100-eco2` | ECO 2, the leakage recovery, on the ECO 1 layout in `build/zrop_eco2/` and on the 1.1 GHz layout in `build/zrop_1100_eco2/`; `eco2-guard` measures the guard, `eco2-leakage` reports leakage before and after, `eco2-own-checks` and `eco2-views` (with `-check`, `-budgets`) as for the other levels |
 | `make zrop_1100-TARGET` | The block's `TARGET` for the 1.1 GHz grade in `build/zrop_1100/`: `zrop_1100-layout`, `-views`, `-own-checks`, `-views-check`, `-views-budgets`, `-ci` and the rest; `make zrop_1100-macro-inputs` lists the macro inputs of release 1.1 short of the new period |
+| `make zrop_compact-TARGET` | The block's `TARGET` for the compact part in `build/zrop_compact/`: `zrop_compact-layout`, `-eco2` (the recovery, its last stage), `-eco2-views`, `-checks`, `-floorplan-regions`, `-ci` and the rest |
+| `make timer-correlation`, `make slow-wires` | The flow's timer against sign-off's on each level's layout (after its sign-off); a layout timed under the recovery's slow-wire assumption (`SLOW_WIRES_DB`, `SLOW_WIRES_SPEF`, `SLOW_WIRES_OUT`) |
 | `make views-check`, `make views-budgets` (and `eco1-`, `zrop_1100-`) | Each view loaded once as integration reads it; timing models against the port budgets |
-| `make signoff` | From a clean build: the five levels, each with its layout, views, whole sign-off, own checks and view checks. `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `--release` applies the release bars |
+| `make signoff` | From a clean build: the six levels, each with its layout, views, whole sign-off, own checks and view checks, the sign-offs in `SIGNOFF_LANES` (2) lanes of `SIGNOFF_THREADS` (6). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (with `SIGNOFF_LANES=1`), `--release` applies the release bars |
 | `make rc-diagnosis` (and `eco1-`, `zrop_1100-`) | After the layer RC check: its failing paths timed again on estimates that lose parts of each net's capacitance error, and each layer's routed wire split by the global route that the router followed |
 | `make model` | The two Murphi models (outside CI; needs the Debian package rumur) |
 
@@ -189,10 +197,18 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 The 1.0 GHz grade goes to chip integration as the views of the leakage-recovered ECO 1 layout in
 `build/zrop_eco2/views/`, and the 1.1 GHz grade as those of `zrop_1100_eco2` in `build/zrop_1100_eco2/views/`: GDS, LEF abstract, netlist, Liberty
-and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The next block team takes the
+and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The compact part goes as the
+views of `zrop_compact` in `build/zrop_compact/views/`, with its own outline and pin positions. The next block team takes the
 RTL, the constraints, the flow and technology scripts with their cell lists, margins and layer values, the ECO
 flow, the leakage recovery and the derived-level pattern (`doc/flow.rst`), and the correlation and margin
-records (runs R07, R08, R10, R11, R13 and R19).
+records (runs R07, R08, R10, R11, R13, R19, R23 and R24).
+
+## Release 2.0 (in progress)
+
+Release 2.0 will be the commit that holds the record run and the release run of all six levels, each from a
+clean checkout and an empty build folder, with the view hashes of every level, the GDS included. Those runs
+have not been made. The commit that holds this section carries the build inputs of release 2.0 as they stand:
+the compact level, the recovery with its guard on sign-off's extraction, and GDS written without time stamps.
 
 ## Release 1.4
 
