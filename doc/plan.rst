@@ -1313,7 +1313,7 @@ level's (runs R22 and R25, flow's timer at SS).
      - Longest distance (um)
      - Wire (ps)
      - ``zrop`` final slack (ps)
-     - ``zrop_compact`` placed, final slack (ps)
+     - ``zrop_compact`` placed, routed slack before the recovery (ps)
    * - S1 tag compare
      - input stage, every tag, ``r1_hit``
      - 230
@@ -1333,7 +1333,8 @@ level's (runs R22 and R25, flow's timer at SS).
      - 196.1
      - 272.3, 202.6
 
-Each keeps more than 150 ps, so none of them needed a register or a floorplan change.
+Each keeps more than 150 ps, so none of them needed a register or a floorplan change. The recovery then
+spends part of it (108.9, 182.1 and 175.9 ps on the final layout).
 
 Clock tree, power grid and margins
 ----------------------------------

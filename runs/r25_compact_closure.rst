@@ -36,8 +36,10 @@ Sign-off
    figures: die_area_um2=42129 core_area_um2=40328 cell_area_um2=11047 wire_length_um=7.8631e+05
    power_mw=119.6 period_ns=1 setup_slack_ns=0.084626 hold_slack_ns=0.007002
 
-Every check passed but ``record``, because ``runs/signoff.csv`` has no row of the new level until a record
-run writes it. Lock, goals (die area 42,129 um2 under 42,700), faults (``start_outline_grown``), DRC, LVS,
+Every check passed but ``record``, because ``runs/signoff.csv`` had no row of the new level. The level was
+then signed off alone with ``--record`` (``signoff run signoff/zrop_compact.toml -j 8 --record``, 39 minutes),
+which wrote its 15 figures and gave ``SIGNOFF PASS zrop_compact: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, record``. Lock, goals (die area 42,129 um2 under 42,700), faults (``start_outline_grown``), DRC, LVS,
 routing, equivalence, the bench on RTL and netlists, slack in both modes at SS, TT and FF, clocks, power and
 IR all passed. The own checks passed but the layer RC correlation: scan shift, the reset X check on RTL and
 netlist, the swap check, the floorplan and scan check at 60.00%, clock figures, SLVT share, the stage margins
@@ -93,7 +95,7 @@ wires than the base's did (141.1 against 109.3 ps at registers).
 Not done
 --------
 
-- No record or release run of the level. Its row in ``runs/signoff.csv`` and the record check come with the
-  record run of release 2.0.
+- No record or release run of release 2.0 from a clean checkout. The level's figures in ``runs/signoff.csv``
+  come from this run's working build until the record run writes them again.
 - The layer RC correlation misses, as on every level.
 - The leakage aim of half is not reached (29.0%).

@@ -44,6 +44,21 @@ zrop_1100_eco2,setup_slack_ns,0.060197
 zrop_1100_eco2,synth_cells,58414
 zrop_1100_eco2,timed_endpoints,74661
 zrop_1100_eco2,wire_length_um,802745
+zrop_compact,bench_hit_latency_cycles,8
+zrop_compact,bench_hit_throughput_pct,100
+zrop_compact,cell_area_um2,11046.8
+zrop_compact,core_area_um2,40327.6
+zrop_compact,die_area_um2,42129.4
+zrop_compact,excepted_endpoints,7738
+zrop_compact,exceptions,9
+zrop_compact,hold_slack_ns,0.007002
+zrop_compact,max_delays_ns,31.4
+zrop_compact,period_ns,1
+zrop_compact,power_mw,119.605
+zrop_compact,setup_slack_ns,0.084626
+zrop_compact,synth_cells,58190
+zrop_compact,timed_endpoints,74661
+zrop_compact,wire_length_um,786307
 zrop_eco1,bench_hit_latency_cycles,8
 zrop_eco1,bench_hit_throughput_pct,100
 zrop_eco1,cell_area_um2,10940.4

@@ -22,9 +22,9 @@ and moves no cell. The 1.1 GHz grade has a layout of its own on the same floorpl
 derivative: the function of release 1.1 at 1.0 GHz on a die of 42,129 um2 at 60% starting utilization, 13.1%
 under the 48,505 um2 of the other levels, with the leakage recovery as its last stage. The recovery now holds
 its guard on sign-off's extraction (run R23), which changes the netlists of `zrop_eco2` and `zrop_1100_eco2`
-(run R26); `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. On the working build of this commit the compact
-level passes every sign-off check but `record` (it has no row in `runs/signoff.csv` yet), and the two
-recovered levels pass the sign-off command. The record run and the release run of release 2.0 have not been
+(run R26); `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. On the working build the compact level passes the
+sign-off command (SIGNOFF PASS, 29 passed, its figures written to `runs/signoff.csv` by a `--record` run of
+the level alone), and so do the two recovered levels. The record run and the release run of release 2.0 have not been
 made, so the figures below come from runs R25 and R26 in the working build, not from a clean checkout. The
 layer RC correlation of requirement 4 stays missed on every level and stands in `signoff/pending`.
 
@@ -58,7 +58,7 @@ Leakage is the power tool's at its default activities.
 | Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **23 beyond 5% (largest +22.1%)** | **19 beyond 5% (largest +8.1%)** | **13 beyond 5% (largest -9.3%)** | `scripts/rc_correlation.py` |
 | Layer RC against extraction, layers | each within 5% | **M2, M3, M5, M6, M7 beyond** | **M2 to M7 beyond** | **M5 -22.8%, M6 +12.4% beyond** | `scripts/rc_correlation.py` |
 | Equivalence, DRC, LVS, router | equal to the RTL; clean | met | met | met | sign-off equiv, rtl, drc, lvs, routing |
-| Record of the figures | within 2% of `runs/signoff.csv` | **no row yet** (record run not made) | met | met | sign-off record |
+| Record of the figures | within 2% of `runs/signoff.csv` | written by the level's `--record` sign-off (R25) | met | met | sign-off record |
 | Size | about 71,000 placed instances (corrected plan) | 73,158 placed cells | 72,462 placed cells | 75,836 placed cells | sign-off placement, size |
 
 ## Closed and open
@@ -84,9 +84,8 @@ Closed in release 2.0 so far:
 
 Open:
 
-- **Record and release runs of release 2.0** have not been made. The compact level fails the sign-off
-  command's `record` check until a record run writes its row, and the GDS hashes of release 2.0 come from the
-  release run.
+- **Record and release runs of release 2.0** have not been made, from a clean checkout and an empty build
+  folder. The GDS hashes of release 2.0 come from the release run.
 - **Layer RC correlation** (`signoff/pending`) on every level, after five attempts. The block is not signed
   off.
 - **Leakage aim** (`signoff/pending`): half the standard-cell leakage at SS is reached on no level (29.0% on
