@@ -176,7 +176,7 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`, about 14 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns; the early sign-off of `zrop_eco2` and `zrop_1100_eco2` on their bases' placed DEFs; the flow, floorplan check at 60%, equivalence and early sign-off of `zrop_compact` |
+| `make ci` | The test command (CI runs it through `.ci/run`, 17 to 19 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns; the early sign-off of `zrop_eco2` and `zrop_1100_eco2` on their bases' placed DEFs; the flow, floorplan check at 60%, equivalence and early sign-off of `zrop_compact` |
 | `make layout` | RTL to routed GDS of release 1.0 in `build/flow/final/` |
 | `make views` | Hand-off views of the 1.0 layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
 | `make eco1` | ECO 1: patched copies, synthesis of the patched RTL, the netlist change (`make eco1-patch`) and its layout on the 1.0 database in `build/eco1/layout/` |
