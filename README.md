@@ -30,7 +30,8 @@ layer RC correlation of requirement 4 stays missed on every level and stands in 
 
 ## Targets and results
 
-Measured in the working build of the commit that holds this section: `zrop_compact` in run R25
+Measured in the working build, whose build inputs are those of commit cf8a6f6 (the commit that holds this section
+adds only records and documents): `zrop_compact` in run R25
 (`runs/r25_compact_closure.rst`), `zrop_eco2` and `zrop_1100_eco2` in run R26 (`runs/r26_recovery_rebuilt.rst`),
 each with its whole sign-off, own checks and view checks. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also
 at FF. SRAM timing and power rest on typical-only models, so macro-path, power and IR figures are estimates.
