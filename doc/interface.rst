@@ -420,7 +420,8 @@ Verdicts never change the result defined in section Depth test. They change only
 bounds used are these:
 
 - the bounds of the tile's cache line, when the tile is cached. They start from the bounds the tile had when
-  its line was allocated and are widened by the codes of every depth written since
+  its line was allocated and are widened by the codes of every depth written since and, for a line allocated
+  on a cleared tile, by the clear bounds of the current ``CLEAR_DEPTH``
 - the clear bounds (floor and ceiling code of ``CLEAR_DEPTH``) when the tile is marked cleared
 - the stored bounds otherwise. After a core reset every tile holds the no-verdict pair [0x0000, 0xFFFF], and
   the only verdicts it can give are a LEQUAL accept and a GREATER reject of a quad whose covered depths are
@@ -449,8 +450,8 @@ then stops taking quads without losing one.
 Order
 -----
 
-Two quads that share a covered pixel are tested, written and dispatched in acceptance order. Quads with no
-covered pixel in common may leave out of order, for example when one waits for a fill.
+Two quads that share a covered pixel are tested, written and dispatched in acceptance order. Quads on different
+quads with no covered pixel in common may leave out of order, for example when one waits for a fill.
 
 Throughput and latency
 ----------------------
@@ -803,9 +804,10 @@ is cleared from both sides.
        counted. Writes not yet started are dropped and their drain is withdrawn, so ``rast_ready`` rises again
 
 After either reset the node refuses reads until the first snapshot taken after the reset has arrived, 1 to
-about 4 ``clk_ring`` cycles after the reset ends, so a read never returns a cleared shadow. The core takes no
-FIFO entry in the first 16 ``clk`` cycles after either reset ends, because the ring domain's copy of a reset
-can clear the write pointer up to 4 ``clk_ring`` cycles after the core's copy has ended.
+about 6 ``clk_ring`` cycles after the reset ends (with both resets, the later end), so a read never returns a
+cleared shadow. The core takes no FIFO entry in the first 16 ``clk`` cycles after either reset ends, because the
+ring domain's copy of a reset can clear the write pointer up to 4 ``clk_ring`` cycles after the core's copy has
+ended.
 
 Of the writes in the FIFO when either reset begins, those applied are always the oldest ones, each at most
 once. After a core reset the front end writes its configuration again. After a ring reset it cannot tell which
@@ -839,11 +841,13 @@ Where requests meet
      - Tested, written and dispatched in acceptance order. Within three positions of each other the second
        waits up to 3 cycles.
    * - Quads on one tile while it misses
-     - One fill serves all of them. They wait behind the first and keep acceptance order among themselves.
-       Quads of other tiles go on.
+     - One fill serves all of them that reach the in-flight table before their line is evicted again. A quad
+       held back by a full table may take another fill. They wait behind the first and keep acceptance order
+       among themselves. Quads of other tiles go on while the 16-entry in-flight table, which waiting quads
+       share, has room.
    * - Quads on several tiles of one cache set, more than it has ways
-     - Each waits for a line of its own. A tile waiting for a line never holds up quads of tiles already
-       cached.
+     - Each waits for a line of its own. A tile waiting for a line holds up quads of cached tiles only when
+       waiting quads fill the in-flight table.
    * - A tile refilled while its own write-back is outstanding
      - The read is issued only after the write-back's B response.
    * - A line reused for another tile while its old tile is being evicted
