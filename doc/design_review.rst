@@ -327,3 +327,55 @@ run of the level.
        run. Requirement 5 is reported before the recovery and on the final run.
      - Stage margin check on the routed database before the recovery and on the final layout of
        ``zrop_compact`` (``make zrop_compact-checks``, run R25)
+   * - DR-32
+     - A LESS quad with depth write on covered two pixels of a cached line with the bounds of 0.5 and 0.6. The
+       pixel at 0.25 passed and the one at 0.75 failed, and the line's maximum widened to the ceiling code of
+       0.75, though nothing above 0.6 was written. A later LESS quad at 0.7, which every pixel of the tile
+       fails, was no longer rejected and read the bank. Depths stayed right, while rejects, trivial accepts,
+       fills and bank traffic changed.
+     - medium
+     - In ECO 3 a line widens only by the codes of the pixels that pass. S5 registers the order of the four floor
+       codes and of the four ceiling codes, and S6 widens by the first passing pixel in each order.
+     - Tests of ECO 3's bench patch (run R27), mutants in CI (``eco3-mutants``)
+   * - DR-33
+     - With ALWAYS and depth write on, quad B arrived on the x, y of an older quad A that was parked for a fill.
+       B parked behind A and was never counted in ``QUADS_TRIVIAL``, though its trivial verdict holds. A quad
+       with a reject verdict behind a parked quad on its x, y also parked, and was never counted in
+       ``QUADS_REJECTED``, though with one depth function in flight the reject stays right.
+     - low
+     - In ECO 3 a quad behind a parked quad on its x, y keeps its verdict. A rejected one leaves at S3 and is
+       counted. A trivially accepted one is counted and still parks and reads the bank, since it must leave
+       after the quad it matched.
+     - Tests of ECO 3's bench patch (run R27), mutants in CI (``eco3-mutants``)
+   * - DR-34
+     - After a clear, a quad wrote one pixel of a quad word on tile T, and its other pixels stayed marked
+       cleared in the bank. A flush wrote T back with those pixels at the ``CLEAR_DEPTH`` of the moment and
+       kept the line with its fast-clear flags, cleared bit and bit-31 marks. ``CLEAR_DEPTH`` was then
+       changed without a clear, and the marked pixels read the new value, while L2 and the ZROP interface,
+       section Depth test, give the depth written by the flush. A clean line allocated on a cleared tile
+       failed the same way.
+     - high
+     - In ECO 3 the flush drops every line allocated on a cleared tile, a dirty one once its write-back has
+       started and a clean one at once. Other dirty lines are written back and stay cached, clean. A later
+       quad on a dropped tile fills it again from L2.
+     - Tests of ECO 3's bench patch (run R27), mutants in CI (``eco3-mutants``)
+   * - DR-35
+     - A tile in L2 with a raw pixel above 0x3F80_0000, or a compressed group whose base plus delta lies above
+       it, was handed to the banks unclamped and written back the same way, so the unit wrote a tile that is
+       not well formed. A raw pixel with bit 31 set entered the bank as a cleared mark and read as
+       ``CLEAR_DEPTH``.
+     - medium
+     - In ECO 3 every fill pixel is clamped as an input depth is (bit 31 set gives 0.0, above 0x3F80_0000 gives
+       0x3F80_0000), so the banks take no cleared mark from L2 and every write-back is well formed.
+     - Tests of ECO 3's bench patch (run R27), mutants in CI (``eco3-mutants``)
+   * - DR-36
+     - The functional constraints hold ``scan_en`` and ``test_mode`` at 0 in every flow stage, so repair saw
+       both trees as constant nets and mended no slew or capacitance on them, while sign-off judges both. On
+       the 1.1 GHz grade's first record run a BUFx2 of the scan enable tree reached 0.42 ns against the
+       0.32 ns limit (run R12). Only that grade replaced its repair procedure, and the other levels rested on
+       sign-off alone.
+     - medium
+     - The block's repair runs a second time with both ports free when ``scan_tree_repair`` is 1. The block's
+       settings keep it at 0, so the released layout of ``zrop`` stays as it was and rests on sign-off alone
+       for these nets. Every later level sets it to 1, the three delivered levels among them.
+     - Sign-off slew and capacitance on every delivered level (run R28)

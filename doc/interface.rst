@@ -410,9 +410,10 @@ code of its largest.
 
 - A rejected quad is counted in ``QUADS_REJECTED`` and not dispatched. Every covered pixel of it would have
   failed.
-- A trivially accepted quad is counted in ``QUADS_TRIVIAL``. With ``CONTROL.write`` 0 it skips the cache and is
-  dispatched with its full coverage. With ``CONTROL.write`` 1 it still gets the per-pixel test, because its
-  tile's bounds may not yet include the depths of older quads in flight.
+- A trivially accepted quad is counted in ``QUADS_TRIVIAL``. With ``CONTROL.write`` 0 it is dispatched with its
+  full coverage, and it skips the cache unless an older quad on the same x and y is still waiting for its
+  line. With ``CONTROL.write`` 1 it still gets the per-pixel test, because its tile's bounds may not yet include
+  the depths of older quads in flight.
 - With ``CONTROL.hiz_enable`` 0 no quad gets a verdict.
 
 Verdicts never change the result defined in section Depth test. They change only the counters, the L2 traffic
@@ -519,8 +520,9 @@ in bits 127:0 and group 2b+1 in bits 255:128.
 
 A tile is well formed when every pixel pattern it decodes to is at most 0x3F80_0000, each raw pixel has bit 31
 clear and each compressed group has bit 31 set. The unit writes only well-formed tiles. It tells the two forms
-apart by bit 31 of beat 0 alone, and the depths it takes from a tile that is not well formed are undefined,
-though the unit still completes the fill and no other tile is affected.
+apart by bit 31 of beat 0 alone. The depths it takes from a tile that is not well formed are undefined, except
+that each is clamped as an input depth and so is at most 0x3F80_0000. The unit still completes the fill, and no
+other tile is affected.
 
 Fill and eviction
 -----------------
@@ -732,10 +734,13 @@ write takes effect, quads before it use the old value, and quads after it the ne
      - Every tile becomes cleared (every pixel reads ``CLEAR_DEPTH``) and every cache line is dropped without a
        write-back. The HiZ sweep takes 256 ``clk`` cycles, with ``STATUS`` bit 2 set.
    * - flush
-     - Every dirty tile is written back and stays cached, now clean. Then each tile still marked cleared is
-       written to L2 as a compressed clear-depth tile (each group base is ``CLEAR_DEPTH`` with bit 31 set, all
-       deltas 0) and takes the clear bounds as its stored bounds. When the flush completes, every B response has
-       arrived and L2 holds the image of every tile. ``STATUS`` bit 1 is set while any command runs.
+     - Every line allocated on a cleared tile is dropped from the cache, a dirty one after its write-back and a
+       clean one without one. Every other dirty tile is written back and stays cached, now clean, and other clean
+       tiles stay as they are. Then each tile still marked cleared is written to L2 as a compressed clear-depth
+       tile (each group base is ``CLEAR_DEPTH`` with bit 31 set, all deltas 0) and takes the clear bounds as its
+       stored bounds. When the flush completes, every B response has arrived and L2 holds the image of every
+       tile. A later quad on a dropped tile fills it again from L2. ``STATUS`` bit 1 is set while any command
+       runs.
    * - invalidate
      - Every cache line is dropped without a write-back. The stored bounds and cleared marks are kept, so the
        image falls back to the last one written to L2.
