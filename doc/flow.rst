@@ -72,29 +72,26 @@ touch its stamp, and the stages after it stay as they are.
 Functional ECO
 ==============
 
-After a release the RTL, bench, constraints and stages stay frozen, and a functional change is made on the
-routed database. ECO 1 (``eco/eco1``) is the pattern for the next one:
+After a release the RTL, bench, constraints and stages of ``zrop`` stay frozen, so that ``zrop`` rebuilds as
+released. A functional change is an ECO whose RTL and bench changes are patches in ``eco/``, applied in order to
+a copy. ECO 3 (``eco/eco3``) is the pattern for the next one:
 
-1. The RTL and bench changes are patches, ``eco/eco1/rtl.patch`` and ``tb.patch``, which ``make eco1-copy``
-   applies to a copy in ``build/eco1``. The bench patch is written from the specification, apart from the RTL
-   patch.
-2. ``make eco1-patch`` synthesizes the patched RTL with the frozen script, flattens it with the routed
-   netlist's names (``eco/eco1/flatten.tcl``) and computes the change (``scripts/netlist_patch.py``). Every
-   net of both netlists is simulated on random values of the registers, macro outputs and ports that they
-   share. The register, macro and port inputs whose function differs are rebuilt from the patched netlist's
-   cells, back to nets whose function the routed netlist already has, and cells left without a load are
-   removed. The result is ``build/eco1/patch/change.tcl`` and a summary with the planned counts.
-3. ``make eco1`` runs ``eco/eco1/eco.tcl`` on ``15_final.odb``. New cells start at the mean position of what they
-   connect and are legalized with every other cell locked. The touched nets are routed globally, the new cells
-   alone are sized on those routes, and one detailed route, fill, checks and extraction follow.
-4. ``signoff/zrop_eco1.toml`` signs the result off with the same limits, a ``[frozen]`` table against the
-   1.0 DEF and goals on the counts of the change, set from the planned counts before the layout change is
-   run. ``make eco1-own-checks`` and ``make eco1-views`` give the project's layout checks and the hand-off
-   views of the ECO layout.
+1. The changes are ``eco/eco3/rtl.patch`` and ``tb.patch``, and a timing patch of the dispatch credit count,
+   ``credit_count.patch`` (ZROP specification, section Speed grade zrop_1100). ``make eco3-copy`` copies the
+   frozen RTL and bench to ``build/eco3`` and applies ECO 1's two patches and then ECO 3's
+   (``eco/eco3/eco3.mk``). The bench patch is written from the specification, apart from the RTL patch.
+2. ``make eco3-bench`` and ``make eco3-mutants`` run the patched bench on the patched RTL, the latter with
+   coverage and mutants, as sign-off judges them.
+3. Each delivered level synthesizes the copy and lays it out again with its own rules, the leakage recovery
+   last (section Derived levels), and its sign-off proves the final netlist against the patched RTL.
 
-The change is proved by sign-off's ``equiv`` (against the patched synthesis) and ``rtl`` (against the patched
-RTL), so a wrong match of the random simulation shows there. Sign-off counts the nets of removed cells as
-rerouted, and the router also reroutes some neighbours of the touched nets (40 in R10).
+ECO 1 was made on the routed database of release 1.0 instead, and gave the level ``zrop_eco1``. Its synthesis of
+the patched RTL was flattened with the routed netlist's names (``eco/eco1/flatten.tcl``), and the change was
+found by simulating both netlists on random values of the registers, macro outputs and ports that they share
+(``scripts/netlist_patch.py``). ``eco/eco1/eco.tcl`` then placed the new cells on ``15_final.odb`` with every
+other cell locked and routed the touched nets again. These scripts, ``eco/eco1/eco1.mk`` and the recovery's
+table of ECO 1's changed endpoints (``eco/eco2/changed_endpoints.py``) stay in the tree outside the build and
+CI, and run at commit a535dcc. ECO 1's two patches still apply, under ECO 3's copy.
 
 
 Leakage recovery
@@ -103,38 +100,42 @@ Leakage recovery
 Neither flow gives a cell back the slack that it does not need: synthesis maps on LVT, repair reaches for SLVT
 where timing needs it, and nothing after routing trades spare slack for leakage. The three flavours of every
 cell in the kit share one footprint and one pin layout, so a cell can change flavour on the routed database
-with no cell moved and no wire changed. ECO 2 (``eco/eco2``) does that as a script on a routed database, and
-makes two levels: ``zrop_eco2`` on the layout of ECO 1 (``make eco2``) and ``zrop_1100_eco2`` on the final
-layout of the 1.1 GHz grade (``make zrop_1100-eco2``). The same rules serve both, through the level forwarding
-of section Derived levels.
+with no cell moved and no wire changed. ECO 2 (``eco/eco2``) does that as a script on a routed database. It is
+the last stage of each delivered level, on the level's own ``15_final.odb``, called the base below. A level
+passes ``RECOVERY_LEVEL`` with its name, and the recovered layout then lies in ``build/LEVEL/layout``. The
+rules are reached through the level forwarding of section Derived levels, so ``make zrop_eco2-eco2``, ``make
+zrop_1100-eco2`` and ``make zrop_compact-eco2`` make the three levels, and each step below takes the same
+prefix.
 
 1. ``make eco2-guard`` times the base layout twice on sign-off's extraction, the OpenRCX view of the base
    (``views/rc/zrop.spef``, equal to sign-off's own but for its header), once as extracted and once with
    every resistance and capacitance raised by ``guard_wire_factor`` and the coupling capacitance counted at
    ``guard_miller_factor`` (``eco/eco2/guard.tcl``, ``scale_spef.py``), and writes each endpoint's loss.
-2. ``make eco2`` runs ``eco/eco2/eco2.tcl`` on the base database. It times both modes in one session, setup at
-   SS and hold at FF, on the flow's extraction of the base, with a second scene at SS on sign-off's, and sets
-   a floor for each endpoint (below). Candidates are
-   data-path cells with a slower master of the same footprint: SLVT to RVT or LVT, LVT to RVT. Clock-tree
-   cells, clock gates, macros, taps, ties, fill and the flops of ``zrop_sync`` and ``zrop_reset_sync`` are
-   never candidates (``scripts/cell_classes.tcl``). Moves are ordered by leakage saved per ps of estimated
-   delay, the kit's state-averaged leakage over the cell's own delay times the flavours' delay ratio, and
-   taken 1,000 at a time. After each batch every endpoint is timed again, and the swapped cells on the paths
-   of endpoints under their floor are put back, then their neighbours on those paths' nets, then the cells
-   of the endpoint's 200 worst paths, until none is under. A batch that still fails after 12 rounds is put
-   back whole and tried again later 100 at a time. SLVT cells that could not take RVT then try LVT. Fill is
-   removed and placed again, since it takes the flavour of the cell to its left, and the layout is extracted
-   and its endpoint table written for the stage margin check.
-3. ``signoff/zrop_eco2.toml`` and ``signoff/zrop_1100_eco2.toml`` keep the base's limits, a ``[frozen]``
-   table against the base DEF and goals of no cell added, removed or moved, no net rerouted and power on the
-   workload not above the base's. Sign-off's ``frozen`` check reads a change of master as a resized cell,
-   not a moved one, so the swapped cells need no ``except`` entry, and ``cells_resized`` gives their number.
-4. ``make eco2-own-checks`` runs the base level's own checks on the new layout and netlist, the swap check
-   (``scripts/check_swaps.py``: no clock-tree cell, clock gate, synchronizer flop or physical cell swapped,
-   every swap a slower flavour of the same cell, no cell moved, every fill run of its left neighbour's
-   flavour) and the stage margin check on the recovered endpoint table. ``make eco2-views`` writes the
-   hand-off views, and ``make eco2-leakage`` gives the leakage from the power tool at SS and TT, by flavour,
-   class and unit, on the base and on the new layout (``scripts/leakage.tcl``).
+2. ``make eco2`` runs ``eco/eco2/eco2.tcl`` on the base database. It times both modes in one session, setup at SS
+   and hold at FF, on the flow's extraction of the base, with a second scene at SS on sign-off's, and sets a floor
+   for each endpoint (below). Candidates are data-path cells with a slower master of the same footprint: SLVT to
+   RVT or LVT, LVT to RVT. Clock-tree cells, clock gates, macros, taps, ties, fill and the flops of ``zrop_sync``
+   and ``zrop_reset_sync`` are never candidates (``scripts/cell_classes.tcl``). Moves are ordered by leakage saved
+   per ps of estimated delay, the kit's state-averaged leakage over the cell's own delay times the flavours' delay
+   ratio, and taken 1,000 at a time. After each batch every endpoint is timed again, and the swapped cells on the
+   paths of endpoints under their floor are put back, then their neighbours on those paths' nets, then the cells
+   of the endpoint's 200 worst paths, until none is under. A batch that still fails after 12 rounds is put back
+   whole and tried again later 100 at a time. SLVT cells that could not take RVT then try LVT. Fill is removed and
+   placed again, since it takes the flavour of the cell to its left, and the layout is extracted and its endpoint
+   table written for the stage margin check.
+3. ``signoff/zrop_eco2.toml`` and ``signoff/zrop_1100_eco2.toml`` sign the recovered layout off on the level's
+   limits, with a ``[frozen]`` table against the base DEF (``build/LEVEL/flow/final/zrop.def``) and goals of no
+   cell added, removed or moved, no net rerouted and power on the workload not above the base's. Sign-off's
+   ``frozen`` check reads a change of master as a resized cell, not a moved one, so the swapped cells need no
+   ``except`` entry, and ``cells_resized`` gives their number. ``signoff/zrop_compact.toml`` signs the compact
+   level's recovered layout off on its own limits.
+4. ``make eco2-own-checks`` runs the level's own checks on the new layout and netlist, the swap check
+   (``scripts/check_swaps.py``: no clock-tree cell, clock gate, synchronizer flop or physical cell swapped, every
+   swap a slower flavour of the same cell, no cell moved, every fill run of its left neighbour's flavour) and the
+   stage margin check of the recovered endpoint table against the level's own stages. Each level's
+   ``LEVEL-checks`` target runs it after the stage margin check of the base. ``make eco2-views`` writes the
+   hand-off views, and ``make eco2-leakage`` gives the leakage from the power tool at SS and TT, by flavour, class
+   and unit, on the base and on the new layout (``scripts/leakage.tcl``).
 
 Floors
 ------
@@ -145,12 +146,8 @@ A swap stands only if every endpoint keeps, in both modes:
 - hold slack at FF at or above zero,
 - no new slew, capacitance or fanout violation,
 - setup slack at or above each earlier stage's slack less that stage's margin, from the endpoint tables of
-  the run that made the base layout (placement, clock tree and global route, with 0.5 ps to spare). This is
-  requirement 5 on the same timer and tables that the stage margin check reads. On ``zrop_eco2`` the
-  endpoints that ECO 1 rebuilt (six) or slowed by more than 0.5 ps through the loads and sizes of its cells
-  (2,422 in run R19) take ECO 1's own final slack at every stage, in the recovery and in the check
-  (``eco/eco2/changed_endpoints.py``). ECO 1 alone was never held to the stage margins, and three of its
-  endpoints in ``u_tags`` lost up to 95 ps to it.
+  the level's own run up to the base (placement, clock tree and global route, with 0.5 ps to spare). This is
+  requirement 5 on the same timer and tables that the stage margin check reads.
 
 An endpoint that the base layout already has under its floor may lose at most 0.5 ps, which swaps far from
 its paths take through edge rates and clock leaves.
@@ -192,11 +189,12 @@ Macro reads        204.0 + 55 ps       136.2 + 55 ps       211.0 + 55 ps
 Macro writes       198.7 + 20 ps       156.6 + 20 ps       169.0 + 20 ps
 =================  ==================  ==================  ==================
 
-These are the losses measured on the base layouts' OpenRCX views (runs R25 and R26). On the flow's extraction
-they were 129.6, 179.7 and 171.1 ps and 66.9, 110.6 and 127.4 ps (run R18). OpenRCX gives more coupling
-capacitance (72.5 against 49.9 pF on ``zrop_eco1``), which the Miller factor multiplies, so every guard grew.
-The worst paths of the 1.1 GHz layout lose less on slow wires than those of the 1.0 GHz layout, so its guard is
-the smaller.
+These are the losses measured on the OpenRCX views of the bases laid out before ECO 3: the routed layouts of
+``zrop_eco1`` and ``zrop_1100`` (run R26) and the compact level's first layout (run R25). On the flow's extraction
+the first two were 129.6, 179.7 and 171.1 ps and 66.9, 110.6 and 127.4 ps (run R18). OpenRCX gives more coupling
+capacitance (72.5 against 49.9 pF on ``zrop_eco1``), which the Miller factor multiplies, so every guard grew. The
+worst paths of the 1.1 GHz layout lose less on slow wires than those of the 1.0 GHz layout, so its guard is the
+smaller.
 
 For the next block
 ------------------
@@ -232,6 +230,7 @@ Global placement   ``edge_region_depth``, ``edge_region_fill``                12
                                                                               dispatch east
                    ``place_density``, ``clock_gate_advance``                  0.62, 60 ps
 Repair             ``setup_margin`` (placement), ``max_utilization``          180 ps, 80%
+                   ``scan_tree_repair``                                       0 (1 on every later level)
 Clock tree         ``clock_trunk_layers``, ``clock_trunk_spacing``            M6 to M7, 120 um
                    ``clock_leaf_fanout``, ``clock_max_skew``                  24, 40 ps
                    ``enable_wire_limit``                                      30 um
@@ -349,7 +348,7 @@ the added delay between longer wire and capacitance per micron counts that paddi
 Diagnosis on this block
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make rc-diagnosis`` (``scripts/rc_diagnosis.py``, also ``eco1-rc-diagnosis`` and ``zrop_1100-rc-diagnosis``)
+``make rc-diagnosis`` (``scripts/rc_diagnosis.py``, and ``LEVEL-rc-diagnosis`` on a derived level)
 works on the check's kept work folder. It splits each net's capacitance error into the wire of the estimate's
 global route against the router's, the wire that the estimate adds to its global route, the estimate's layers
 against the router's, the flow's value against the layout's extracted mean, and the net's own capacitance per
@@ -396,9 +395,9 @@ spreads by a factor of four (4 to 16 over four layouts of ``zrop_1100`` in R16),
 show a change of a few paths.
 
 Values fitted on ``zrop`` take it from 62 paths beyond 5% (largest +11.31%) to 8 when the comparison is run
-again on that layout, and ``zrop_eco1`` from 38 to 5. Both figures are in-sample, since the values were
-fitted on the layout that they are judged on, and say nothing of what the values give on a new layout of the
-block. On a new layout of ``zrop_1100`` the level's values (the fitted ones with capacitance times 0.9302)
+again on that layout, and ``zrop_eco1`` from 38 to 5 (run R13). Both figures are in-sample, since the values
+were fitted on the layout that they are judged on, and say nothing of what the values give on a new layout of
+the block. On a new layout of ``zrop_1100`` the level's values (the fitted ones with capacitance times 0.9302)
 gave 45 paths beyond 5% (run R11), and 12 on the release layout (R13), against 60 with the block's values on
 the first. The factor takes out most of the added wire on average. The router's own estimate from the kit's
 extraction rules gave 61 paths beyond 5% on that new layout, which is worse.
@@ -406,29 +405,65 @@ extraction rules gave 61 paths beyond 5% on that new layout, which is worse.
 Derived levels
 ==============
 
-A derived level is the block built again beside the released levels, with other constraints, settings or
-function, while ``zrop`` and ``zrop_eco1`` keep rebuilding exactly as released. ``zrop_1100`` is the first:
-the block at 1.1 GHz (0.908 ns) with the function of ECO 1, laid out anew on the 1.0 outline. It is made of
-four pieces:
+A derived level is the block built again beside ``zrop``, with other constraints, settings or function, while
+``zrop`` keeps rebuilding exactly as released. The three delivered levels are derived levels with the function
+of ECO 3, each laid out from its netlist with the leakage recovery as its last stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Make prefix
+     - Clock
+     - Floorplan
+     - Overlay
+     - Flow, final layout
+   * - ``zrop_eco2``
+     - ``zrop_eco2-``
+     - 1.0 GHz
+     - the block's
+     - ``flow/zrop_eco2/settings.tcl``
+     - ``build/zrop_eco2/flow``, ``build/zrop_eco2/layout``
+   * - ``zrop_1100_eco2``
+     - ``zrop_1100-``
+     - 0.908 ns
+     - the block's
+     - ``flow/zrop_1100/settings.tcl``
+     - ``build/zrop_1100/flow``, ``build/zrop_1100_eco2/layout``
+   * - ``zrop_compact``
+     - ``zrop_compact-``
+     - 1.0 GHz
+     - its own, at 60%
+     - ``flow/zrop_compact/settings.tcl``
+     - ``build/zrop_compact/flow``, ``build/zrop_compact/layout``
+
+``zrop_eco2`` and ``zrop_compact`` share one netlist, synthesized in ``build/zrop_eco2/synth`` from the same RTL
+and constraints, and the 1.1 GHz grade synthesizes its own at its period. The levels ``zrop_eco1`` and
+``zrop_1100`` that releases 1.1 and 1.2 signed off have left the build with their sign-off configurations, and
+run at commit a535dcc. The name ``zrop_1100`` now stands for the 1.1 GHz grade's flow before its recovery.
+
+A level is made of four pieces, here those of the 1.1 GHz grade:
 
 - ``flow/zrop_1100/level.mk``, which the Makefile includes. ``make zrop_1100-TARGET`` runs the block's
   ``TARGET`` again in a recursive make with the level's variables: the build folder ``build/zrop_1100``, the
-  patched RTL that ECO 1 copies to ``build/eco1/rtl`` and the level's own synthesis of it, its SDC, its
-  overlay and its sign-off configuration. Every block target works this way (``synth``, ``flow-ci``,
-  ``layout``, ``views``, ``own-checks`` and the rest). The file also writes ``build/zrop_1100/design.json``
-  from ECO 1's, with the period and target of ``clk`` at 0.908 ns, which the bench runs at, and holds the
-  level's CI target and ``make zrop_1100-macro-inputs``.
+  patched RTL that ECO 3 copies to ``build/eco3/rtl`` and the level's own synthesis of it, its SDC, its
+  overlay, its sign-off configuration and ``RECOVERY_LEVEL=zrop_1100_eco2``, which makes the leakage recovery
+  its last stage. Every block target works this way (``synth``, ``flow-ci``, ``layout``, ``views``, ``eco2``
+  and the rest). The file also writes ``build/zrop_1100/design.json`` from ECO 3's, with the period and target
+  of ``clk`` at 0.908 ns, which the bench runs at, and holds the level's CI target and its own checks
+  (``zrop_1100_eco2-checks``).
 - ``constraints/zrop_1100/``, one SDC a mode. ``zrop_func.sdc`` sets ``core_period`` to 908 and keeps the
   port budgets, and each file sources the block's from the folder above, so that clocks, ports and
   exceptions stay the block's. The view rules copy these files without ``set_driving_cell`` into the views'
-  SDC folder under the same relative paths, so that their ``source`` lines still find the block's files.
+  SDC folder under the same relative paths, so that their ``source`` lines still find the block's files. The
+  other two levels keep the block's constraints and have no such folder.
 - ``flow/zrop_1100/settings.tcl``, the overlay. ``FLOW_OVERLAY`` names it, and ``flow/overlay.tcl`` reads it
   after ``flow/settings.tcl`` (from ``flow/load.tcl``) and again at the end of ``flow/backend.tcl``, so its
   ``set`` lines win over both. A setting that names a file stays relative to ``flow/``, also in the overlay
   (``set layer_rc_file zrop_1100/layer_rc.tcl``). The overlay and every Tcl file beside it are inputs of every
   stage stamp, so a change there redoes the level's stages and none of the block's.
-- ``signoff/zrop_1100.toml``, which includes the level's locked limits, adds no limit of its own, and names
-  the level's design file, SDC and layout.
+- ``signoff/zrop_1100_eco2.toml``, which includes the grade's locked limits, adds no limit of its own, and
+  names the level's design file, SDC, recovered layout and the ``[frozen]`` table of the recovery.
 
 The overlay of ``zrop_1100`` sets these. The ZROP specification, section Speed grade zrop_1100, gives the
 reasons.
@@ -443,40 +478,55 @@ Setting                                                  Block                 `
 ``macro_hold_room``                                                            100 ps
 ``repair_hold``                                          plain hold repair     hold repair beside the macros
                                                                                (``flow/zrop_1100/hold_repair.tcl``)
-``repair_electrical``                                    plain slew repair     a second pass with ``scan_en``
-                                                                               and ``test_mode`` free
-                                                                               (``flow/zrop_1100/scan_enable.tcl``)
+``scan_tree_repair``                                     0                     1
 =======================================================  ====================  ================================
 
 A level may change what follows from its period or function: its constraints, its setting values, its layer
-values and the procedures that the stages call for it. It keeps the block's stage scripts, and ``zrop_1100``
-also keeps the outline, macro places, pins, clock root and power grid of 1.0. Where a stage must behave
-differently for a level, not just take another value, the stage calls a procedure that ``flow/load.tcl``
-defines with the block's behaviour and the overlay replaces. ``repair_hold`` and ``repair_electrical``, which
-placement repair, the clock tree and global routing call, are the two so far. A change to a block file that a
+values and the procedures that the stages call for it. It keeps the block's stage scripts, and ``zrop_eco2``
+and ``zrop_1100`` also keep the outline, macro places, pins, clock root and power grid of 1.0. Where a stage
+must behave differently for a level, not just take another value, the stage calls a procedure that
+``flow/load.tcl`` defines with the block's behaviour and the overlay replaces. ``repair_hold``, which
+placement repair, the clock tree and global routing call, is the one so far. A change to a block file that a
 level needs must leave the block's output as it was. The record runs R12 and R13, clean checkouts built from
 empty folders, wrote the netlist and LEF views of ``zrop`` and ``zrop_eco1`` with the hashes of releases 1.0
 and 1.1.
 
+Scan enable and test mode trees
+-------------------------------
+
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0 in every stage, so a plain
+``repair_design`` sees their trees as constant nets and repairs no slew or capacitance on them, while sign-off
+judges both. On the 1.1 GHz grade's first record run a BUFx2 of the scan enable tree reached 0.42 ns against
+the 0.32 ns limit (run R12). ``repair_electrical`` in ``flow/load.tcl`` therefore runs ``repair_design`` a
+second time with both ports free when ``scan_tree_repair`` is 1. ``flow/settings.tcl`` sets it to 0, because
+the released ``zrop`` keeps its layout, so that level rests on sign-off alone for these nets. Every later level
+sets it to 1 in its overlay, and the three delivered levels do.
+
+A new level
+-----------
+
 A next speed grade, or a derived level of another block, is added in the same way:
 
-1. ``constraints/LEVEL/`` with one SDC a mode, which sets what differs and sources the block's file.
-2. ``flow/LEVEL/settings.tcl`` with the ``set`` lines that differ, and any file that they name in
-   ``flow/LEVEL/``. Stage margins and layer values are then set from the level's own runs, as section
-   Deriving a new block's settings describes.
-3. ``flow/LEVEL/level.mk`` on the pattern of ``zrop_1100``'s, an ``-include`` line for it in the Makefile,
-   its CI target in ``ci`` and its sign-off, own checks and view checks in ``signoff``.
+1. ``constraints/LEVEL/`` with one SDC a mode, which sets what differs and sources the block's file, where the
+   constraints differ.
+2. ``flow/LEVEL/settings.tcl`` with the ``set`` lines that differ, ``set scan_tree_repair 1`` among them, and
+   any file that they name in ``flow/LEVEL/``. Stage margins and layer values are then set from the level's
+   own runs, as section Deriving a new block's settings describes.
+3. ``flow/LEVEL/level.mk`` on the pattern of ``zrop_eco2``'s or ``zrop_1100``'s, with ``RECOVERY_LEVEL`` when
+   the leakage recovery is its last stage, an ``-include`` line for it in the Makefile, its CI target in
+   ``ci`` and its sign-off, own checks and view checks in ``signoff``.
 4. ``signoff/LEVEL.toml`` with the level's locked limits, and a ``[[fault]]`` for each own check that the
    level changes.
 
+The compact level
+-----------------
 
-``zrop_compact`` is the second derived level: the block at 1.0 GHz with the function of ECO 1 on an outline
-for 60% starting utilization (ZROP specification, section Die-cost derivative zrop_compact). It keeps the
-block's constraints, so it has no constraints folder of its own, and ``flow/zrop_compact/level.mk`` passes
-``RECOVERY_LEVEL=zrop_compact``, which makes the leakage recovery the level's last stage: ``make
-zrop_compact-eco2`` writes the recovered layout to ``build/zrop_compact/layout/``, which
-``signoff/zrop_compact.toml`` names, and ``make zrop_compact-checks`` runs the stage margin check on the routed
-database before the recovery and every own check of the recovery's levels on the final layout.
+``zrop_compact`` is the block at 1.0 GHz with the function of ECO 3 on an outline for 60% starting utilization
+(ZROP specification, section Die-cost derivative zrop_compact). It keeps the block's constraints and lays out
+the netlist of ``zrop_eco2``. ``make zrop_compact-eco2`` writes the recovered layout to
+``build/zrop_compact/layout/``, which ``signoff/zrop_compact.toml`` names, and ``make zrop_compact-checks``
+runs the stage margin check on the routed database before the recovery and every own check of the recovery
+on the final layout. Its overlay sets these:
 
 =======================================================  ====================  ================================
 Setting                                                  Block                 ``zrop_compact``
@@ -489,7 +539,11 @@ Setting                                                  Block                 `
 ``west_pins_above_row``                                                        1, rasterizer pins above the row
 ``clock_tree_cells``                                     BUFx4, BUFx8, BUFx12  BUFx8, BUFx12
 ``cts_setup_margin``                                     140 ps                150 ps
+``scan_tree_repair``                                     0                     1
 =======================================================  ====================  ================================
+
+The overlay of ``zrop_eco2`` sets ``scan_tree_repair`` alone, so that level is the block's flow on ECO 3's
+netlist with the scan trees repaired.
 
 Checks
 ======
@@ -498,56 +552,49 @@ CI runs ``.ci/run``, which calls ``make tools-check ci``. ``make ci`` runs, in t
 
 - ``model-test``, the reference model's tests
 - ``mutants``, the sign-off command's lock, design, bench, coverage and mutant checks
-- ``eco1-mutants``, the same checks of the patched bench of ECO 1 on the patched RTL
+- ``eco3-mutants``, the same checks of ECO 3's patched bench on ECO 3's patched RTL
 - ``flow-ci``, stages 1 to 8 and then the floorplan and scan check (``scripts/check_floorplan.py``) on
   ``8_scan_stitch.def``
 - ``equivalence-ci``, which proves ``8_scan_stitch.v`` equal to the RTL
 - ``early``, the sign-off command's early run on ``8_scan_stitch.def``
-- ``zrop_1100-ci``, the same for ``zrop_1100``: the locked bench at 0.908 ns (``zrop_1100-bench``, the sign-off
-  command's lock, design and bench checks), the level's flow to scan stitching with the floorplan and scan
-  check, equivalence of its ``8_scan_stitch.v`` with the patched RTL, and the early run on its
-  ``8_scan_stitch.def``
-- ``eco2-early`` and ``zrop_1100-eco2-early``, the early run of each leakage-recovery level on its base's
-  ``8_scan_stitch.def``, since the level keeps its base's placement
-- ``zrop_compact-ci``, the compact level's flow to scan stitching with the floorplan and scan check at 60%,
+- ``zrop_eco2-ci``, the same for ``zrop_eco2``: its flow to scan stitching with the floorplan and scan check,
   equivalence of its ``8_scan_stitch.v`` with the patched RTL, and the early run on its ``8_scan_stitch.def``.
-  Its bench is that of ``zrop_eco1``, which ``eco1-mutants`` runs.
+  Its bench is ECO 3's, which ``eco3-mutants`` runs.
+- ``zrop_1100-ci``, the same for the 1.1 GHz grade, after its locked bench at 0.908 ns (``zrop_1100-bench``,
+  the sign-off command's lock, design and bench checks)
+- ``zrop_compact-ci``, the same for the compact level, with the floorplan and scan check at 60%. Its bench is
+  also ECO 3's.
 
 Dry runs of CI on fresh clones, with an empty home and build folder, passed in 8 min 43 s alone and in
 11 min 52 s beside a sign-off run (commit b7e0802), and in 13 min 43 s beside the record run R20 with the
 early runs of the leakage-recovery levels (commit 318686f). With ``zrop_compact-ci`` a dry run passed in
-16 min 32 s beside a sign-off run (commit cf8a6f6) and in 18 min 53 s on commit 42c7e48.
+16 min 32 s beside a sign-off run (commit cf8a6f6) and in 18 min 53 s on commit 42c7e48. CI as listed above,
+with ``zrop_eco2-ci`` in place of the early runs of the recovery levels, has not been timed.
 
 The stages check as they go. A constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed or stands outside the core or in a wrong orientation, an unconnected supply, a port without a pin and a
 flop without a scan twin each stop the stage that meets them.
 
-``make signoff`` builds the layouts and views of all six levels (``layout``, ``views``, ``eco1``,
-``zrop_1100-layout``, ``zrop_1100-views``, ``eco2``, ``zrop_1100-eco2`` and ``zrop_compact-eco2``). It then
-signs off each level into ``build/signoff/LEVEL`` and runs that level's own checks and view checks, in
-``SIGNOFF_LANES`` lanes (2) of ``SIGNOFF_THREADS`` (6) each, since the levels' sign-offs are independent.
-A record run takes one lane, so that no two sign-offs write ``runs/signoff.csv`` at once:
+``make signoff`` builds the layouts and views of the four levels (``layout``, ``views``, ``zrop_eco2-eco2``,
+``zrop_1100-eco2`` and ``zrop_compact-eco2``). It then signs off each level into ``build/signoff/LEVEL`` and runs
+that level's own checks and view checks, in ``SIGNOFF_LANES`` lanes (2) of ``SIGNOFF_THREADS`` (6) each, since
+the levels' sign-offs are independent. A record run takes one lane, so that no two sign-offs write ``runs/signoff.csv`` at once:
 
 ==================  ===============================  ==============================  ===================================
 Level               Sign-off configuration           Own checks                      View checks
 ==================  ===============================  ==============================  ===================================
 ``zrop``            ``signoff/zrop.toml``            ``own-checks``                  ``views-check``, ``views-budgets``
-``zrop_eco1``       ``signoff/zrop_eco1.toml``       ``eco1-own-checks``             ``eco1-views``, ``-check``,
-                                                                                     ``-budgets``
-``zrop_1100``       ``signoff/zrop_1100.toml``       ``zrop_1100-own-checks``        ``zrop_1100-views-check``,
-                                                                                     ``-budgets``
-``zrop_eco2``       ``signoff/zrop_eco2.toml``       ``eco2-own-checks``             ``eco2-views``, ``-check``,
-                                                                                     ``-budgets``
-``zrop_1100_eco2``  ``signoff/zrop_1100_eco2.toml``  ``zrop_1100-eco2-own-checks``   ``zrop_1100-eco2-views``,
+``zrop_eco2``       ``signoff/zrop_eco2.toml``       ``zrop_eco2-checks``            ``zrop_eco2-eco2-views``,
+                                                                                     ``-check``, ``-budgets``
+``zrop_1100_eco2``  ``signoff/zrop_1100_eco2.toml``  ``zrop_1100_eco2-checks``       ``zrop_1100-eco2-views``,
                                                                                      ``-check``, ``-budgets``
 ``zrop_compact``    ``signoff/zrop_compact.toml``    ``zrop_compact-checks``         ``zrop_compact-eco2-views``,
                                                                                      ``-check``, ``-budgets``
 ==================  ===============================  ==============================  ===================================
 
-Every check runs, and the target fails if any does. The own checks are these. ``eco1-own-checks`` runs the
-same scripts on the ECO layout, all but the stage margins, since the ECO has no stages of its own.
-``eco2-own-checks`` runs them all on a recovered layout, the stage margins against its base's stages, and
-the swap check.
+Every check runs, and the target fails if any does. The own checks are these. A delivered level's checks run
+the stage margin check on its routed database before the recovery, and then ``eco2-own-checks`` on the
+recovered layout: all of them, the stage margins against the level's own stages, and the swap check.
 
 =================  ==============================================  ================================================
 Target             Script                                          Holds
@@ -572,13 +619,8 @@ built files, so an entry lists the large ones that its check reads.
 - The twelve entries of ``signoff/zrop.toml`` cover the floorplan and scan check, the scan shift and reset
   simulations, the stage margins, the SLVT share, the clock figures and the stage checks of macros, supplies
   and constraints. The entries for the stage checks run a stage again by touching its stamp.
-- ``signoff/zrop_eco1.toml`` moves one register of the start layout in the ECO's DEF, which the frozen check
-  must catch.
-- ``signoff/zrop_1100.toml`` has ``layer_rc_value_off``, which raises the M4 capacitance of the level's layer
-  values by 15% and runs the layer RC comparison again on the kept extraction (``make
-  zrop_1100-rc-correlation-again``). It judges M4 alone, because other layers of the level miss without the
-  fault, and must say ``FAIL layers: M4``. On a copy it gave ``FAIL layers: M4 +10.43 % beyond 5 %`` and exit
-  status 1, and the clean copy passed on M4.
+- ``signoff/zrop_eco2.toml`` and ``signoff/zrop_1100_eco2.toml`` have ``synchronizer_flop_swapped``, which
+  adds a synchronizer flop to the swap list, and the swap check must say ``a synchronizer flop``.
 - ``signoff/zrop_compact.toml`` has ``start_outline_grown``, which grows the die of the level's start DEF by
   7.5% each way, to 51.76%, and runs the level's floorplan check, which must say ``FAIL utilization``.
 

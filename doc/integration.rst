@@ -5,10 +5,34 @@ ZROP integration notes
 ZROP sits in each shader cluster between the rasterizer (west), shader dispatch (east) and the GPU L2 (north),
 with the register ring and scan on its south edge. The GPU has eight of them. These notes give what the GPU
 around the unit must provide, and what the hand-off views hold. The ports and registers themselves are
-specified in the ZROP interface. Release 1.1 hands over the layout of ECO 1, which brings the HiZ enables
-and the victim order to the specification on the routed database of release 1.0, and the figures below are
-those of that layout in run R10. Release 1.2 adds a 1.1 GHz grade of the block, in section Speed grade
-zrop_1100. Release 1.4 hands over both grades after the leakage recovery, in section Leakage recovery.
+specified in the ZROP interface.
+
+Three levels are handed over, each with the function of ECO 3 (ZROP specification, section RTL freeze) and each
+laid out from its netlist with the leakage recovery as its last stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Built by
+     - Views
+   * - ``zrop_eco2``
+     - 1.0 GHz, on the block's floorplan
+     - ``make zrop_eco2-eco2``
+     - ``build/zrop_eco2/views/``
+   * - ``zrop_1100_eco2``
+     - 1.1 GHz grade, on the same floorplan (section Speed grade zrop_1100)
+     - ``make zrop_1100-eco2``
+     - ``build/zrop_1100_eco2/views/``
+   * - ``zrop_compact``
+     - 1.0 GHz, lower-cost part on a smaller outline (section Compact part zrop_compact)
+     - ``make zrop_compact-eco2``
+     - ``build/zrop_compact/views/``
+
+These layouts replace those of ECO 1's function. The measured figures in these notes were taken on the
+replaced layouts, and each names its run and layout. The frozen design ``zrop`` of release 1.0 still builds
+unchanged (``make layout`` and ``make views``) and is not one of the delivered levels.
 
 
 Eight units
@@ -128,7 +152,8 @@ In functional mode ``scan_en`` and ``test_mode`` are held at 0. In scan shift bo
 ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and chain 15 by ``clk_ring``, so the
 tester runs both clocks at 100 MHz. While ``test_mode`` is 1 the reset synchronizers are bypassed and ``rst_n``
 and ``rst_ring_n`` act at the next rising edge. The chain lengths are fixed in layout, when the chains are
-stitched, and a build lists them in ``build/flow/scan_chains.json``.
+stitched, and a build lists them in ``scan_chains.json`` in the level's flow folder (``build/zrop_eco2/flow/``
+for ``zrop_eco2``).
 
 
 Clocks
@@ -136,7 +161,8 @@ Clocks
 
 ``clk`` (1.0 GHz) enters at the southwest corner, on M5 at the south edge 3.2 um from the corner, where the
 GPU clock spine ends. ``clk_ring`` (100 MHz) is asynchronous to it and enters on the south edge 57 um from the
-corner. In scan shift both clocks run at 100 MHz. The tree inside the block gives, at SS on extracted wires:
+corner. In scan shift both clocks run at 100 MHz. On the 1.0 GHz layout of ECO 1 (run R10) the tree inside
+the block gave, at SS on extracted wires:
 
 =================================  ==========
 Figure                             Value
@@ -148,13 +174,13 @@ Skew                               31.1 ps
 Port registers from the mean       10.5 ps at most
 =================================  ==========
 
-For balancing with the color back end, the spine sees ZROP as one sink with this insertion delay. The port
-budgets below count from the mean arrival, so any skew between the spine's arrival at the neighbours'
+For balancing with the color back end, the spine sees ZROP as one sink with its level's insertion delay. The
+port budgets below count from the mean arrival, so any skew between the spine's arrival at the neighbours'
 registers and ZROP's mean arrival comes out of the external delay.
 
-Hold is thin. At FF the worst hold slack beyond the 8 ps uncertainty is 4.4 ps on the 1.0 layout and 4.8 ps
-on ECO 1, from ``rast_x[0]`` into its port register, and 4.8 ps on ``zrop_1100``, on a scan path between two
-tag lines (run R13). The block was timed with ``clk`` driven by ``BUFx2_ASAP7_75t_R``. In the chip the
+Hold is thin. At FF the worst hold slack beyond the 8 ps uncertainty was 4.4 ps on the 1.0 layout and 4.8 ps
+on ECO 1's layout, from ``rast_x[0]`` into its port register, and 4.8 ps on ``zrop_1100``, on a scan path
+between two tag lines (run R13). The block was timed with ``clk`` driven by ``BUFx2_ASAP7_75t_R``. In the chip the
 spine's slew at ``clk`` shifts the arrivals inside the tree a little, and that shift has not been measured, so
 chip timing should check hold at FF flat, on the block's netlist and SPEF, and not through the timing models
 alone.
@@ -185,9 +211,9 @@ Every budget not set in ps is 40% of its clock's period. ``scan_en`` and ``test_
 mode. Each reset is asserted asynchronously and must also reach the synchronizers of the other clock within
 one ``clk`` period beyond its budget.
 
-``make eco1-views-budgets`` sets each corner's timing model, at the constraints' port driver and load,
-against the functional budgets, and fails on a negative margin. The timing models leave these margins, in ps,
-worst over SS, TT and FF:
+``make zrop_eco2-eco2-views-budgets`` and the same target of each other level set each corner's timing model,
+at the constraints' port driver and load, against the functional budgets, and fail on a negative margin. The
+timing models of ECO 1's 1.0 GHz layout left these margins, in ps, worst over SS, TT and FF (run R10):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
@@ -210,17 +236,18 @@ Supply and power
 VDD and VSS reach the block as vertical straps on M9, 1.6 um wide at 10 um pitch over the height of the core.
 These are the block's supply pins, and the chip's grid must land on every one of them.
 
-On the workload at SS the block draws 119.9 mW, 104.3 mW of it in the ten macros, which sign-off takes at
-the specification's fixed figure per macro whatever their enables do. ECO 1 cuts the HiZ enables from 5.78 to
-1.94 per quad on the bench workload, so the macros' real share lies below that figure. The static IR drop is 0.88%
-(5.5 mV) of 0.63 V from the block's M9 pins, against its 3% share. Drops of the levels add, so the chip's
-grid must hold its own drop to the rest of the supply budget.
+On the workload at SS ECO 1's 1.0 GHz layout drew 119.9 mW, 104.3 mW of it in the ten macros, which sign-off
+takes at the specification's fixed figure per macro whatever their enables do (run R10). ECO 1 cuts the HiZ
+enables from 5.78 to 1.94 per quad on the bench workload, so the macros' real share lies below that figure. The
+static IR drop was 0.88% (5.5 mV) of 0.63 V from the block's M9 pins, against its 3% share. Drops of the levels
+add, so the chip's grid must hold its own drop to the rest of the supply budget.
 
 
 Outline and keep-outs
 =====================
 
-The LEF abstract is a ``BLOCK`` of 277.236 x 174.960 um with its origin at the southwest corner. The core lies
+The LEF abstract of ``zrop_eco2`` and ``zrop_1100_eco2`` is a ``BLOCK`` of 277.236 x 174.960 um with its
+origin at the southwest corner. The core lies
 2.16 um inside the outline on every side, and the ten macros inside have 2 um halos, so the block needs no
 placement halo of its own at the chip level. Its pins sit on the outline:
 
@@ -241,11 +268,12 @@ the chip routes no signal across the block, on any layer, because the block's pa
 Hand-off views
 ==============
 
-``make eco1-views`` writes every view of the ECO 1 layout to ``build/eco1/views/``, one view a session.
-``make views`` writes the same set for the 1.0 layout to ``build/flow/views/``.
+``make zrop_eco2-eco2-views``, ``make zrop_1100-eco2-views`` and ``make zrop_compact-eco2-views`` write every
+view of a level's recovered layout, one view a session, to the folder that the table at the head of these notes
+gives. ``make views`` writes the same set for the frozen 1.0 layout of ``zrop`` to ``build/flow/views/``.
 
 ================  ====================================  ==================
-View              File in ``build/eco1/views/``           Corner or mode
+View              File in the views folder              Corner or mode
 ================  ====================================  ==================
 GDS               ``zrop.gds``                          
 LEF abstract      ``zrop.lef``                          
@@ -257,15 +285,17 @@ SDC               ``zrop_func.sdc``, ``_shift``         func, shift
 
 The SPEF is extracted by OpenRCX with the kit's rules and per-cut via resistance, as sign-off extracts the
 block, and the timing models are written from it. The kit has one set of extraction rules, so the three SPEF
-files are copies of one extraction. The timing models cover the functional mode only, and shift mode is timed with the
-netlist, SPEF and ``zrop_shift.sdc``. In the SDC views the mean arrival is named as a ``-reference_pin`` on one
-register of each clock (``u_hazard/g_entry[6].stored[43]`` for ``clk``, ``u_ring/shadow[192]`` for ``clk_ring``).
+files are copies of one extraction. The timing models cover the functional mode only, and shift mode is timed
+with the netlist, SPEF and ``zrop_shift.sdc``. In the SDC views the mean arrival is named as a
+``-reference_pin`` on one register of each clock, which each layout picks from its own clock tree (on ECO 1's
+1.0 GHz layout ``u_hazard/g_entry[6].stored[43]`` for ``clk`` and ``u_ring/shadow[192]`` for ``clk_ring``).
 
 ``make views-check`` loads each view once, as integration reads it: the LEF in OpenROAD after the kit's LEFs,
 each Liberty and SPEF in OpenSTA with the kit's libraries, each SDC on the netlist with the SS parasitics, and
 the GDS in KLayout. It also requires the same ports in the abstract, the models and the netlist, and fails on
-any warning it does not know. On run R10 it passed on both layouts with 11 views and no fault. It was seen to fail on an SDC
-line naming a port that does not exist and on a SPEF with a renamed net.
+any warning it does not know. On run R10 it passed on both layouts with 11 views and no fault. It was seen to
+fail on an SDC line naming a port that does not exist and on a SPEF with a renamed net. Each level's
+``-views-check`` target runs it on that level's views.
 
 In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock
 edge through a gate, so the scan paths that start behind one are left untimed. Sign-off times them.
@@ -275,23 +305,23 @@ Integration that times shift mode in OpenSTA alone will not see those paths.
 Speed grade zrop_1100
 =====================
 
-``zrop_1100`` is the same block at 1.1 GHz, for clusters binned fast, with the function of release 1.1. Its
-outline, pins, macro places, clock root and supply straps are those of the 1.0 layout, so it drops into the
-same place in the cluster, and only its views change. ``make zrop_1100-views`` writes the set of section
-Hand-off views to ``build/zrop_1100/flow/views/``, and ``make zrop_1100-views-check`` and
-``make zrop_1100-views-budgets`` check them as for the other levels.
+``zrop_1100_eco2`` is the same block at 1.1 GHz, for clusters binned fast, with the function of ECO 3. Its
+outline, pins, macro places, clock root and supply straps are those of ``zrop_eco2``, so it drops into the same
+place in the cluster, and only its views change. ``make zrop_1100-eco2-views`` writes the set of section
+Hand-off views to ``build/zrop_1100_eco2/views/``, and ``make zrop_1100-eco2-views-check`` and
+``make zrop_1100-eco2-views-budgets`` check them as for the other levels.
 
 The functional SDC view sets ``clk`` to 0.908 ns and keeps every port budget of section Port budgets in
 picoseconds (400, 450 and 550 ps), since the neighbours' delays do not change with this block's clock. The
 ring ports and ``clk_ring`` stay at 10 ns. ``rst_n`` and the scan ports of chains 0 to 14 take 40% of the
 period in functional mode, 363.2 ps. Scan shift is the same as on the other levels.
 
-At SS on extracted wires (run R13) the tree gives an insertion delay of 319.2 ps, a mean arrival of 303.1 ps,
-29.7 ps of skew, and port registers within 11.1 ps of the mean. The spine sees the grade as one sink with
-that insertion delay, so balancing with the color back end must allow for the difference from the other
-levels.
+On the grade's layout of ECO 1's function (``zrop_1100``, run R13), at SS on extracted wires, the tree gave an
+insertion delay of 319.2 ps, a mean arrival of 303.1 ps, 29.7 ps of skew, and port registers within 11.1 ps of
+the mean. The spine sees the grade as one sink with its own insertion delay, so balancing with the color back
+end must allow for the difference from the other levels.
 
-The timing models leave these margins, in ps, worst over SS, TT and FF (run R13):
+The timing models of that layout left these margins, in ps, worst over SS, TT and FF (run R13):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
@@ -303,32 +333,28 @@ Ring          4,646.9     46.6         5,568.2      72.6
 ============  ==========  ===========  ===========  ============
 
 The early margins of the AXI and rasterizer inputs are thin, so a neighbour should not launch those ports
-ahead of the mean arrival. On the workload at SS the grade draws 132.6 mW, 114.7 mW of it in the ten macros at the
-specification's raised figures of 8.8 and 6.6 mW each, and the static IR drop is 1.64% (10.3 mV) of 0.63 V
-from the block's M9 pins. Both rest on the macros' typical-only models and are estimates.
+ahead of the mean arrival. On the workload at SS that layout drew 132.6 mW, 114.7 mW of it in the ten macros at
+the specification's raised figures of 8.8 and 6.6 mW each, and the static IR drop was 1.64% (10.3 mV) of 0.63 V
+from the block's M9 pins (run R13). Both rest on the macros' typical-only models and are estimates.
 
 
 Leakage recovery
 ================
 
-Release 1.4 hands over ``zrop_eco2`` for the 1.0 GHz grade and ``zrop_1100_eco2`` for the 1.1 GHz grade. Each
-is its grade's routed layout with data-path cells changed to slower flavours of the same footprint, fill placed
-again, and nothing else changed: no cell moved, no wire changed, and the clock tree,
-the clock gates and the synchronizer flops as they were. ``make eco2-views`` and ``make zrop_1100-eco2-views``
-write the set of section Hand-off views to ``build/zrop_eco2/views/`` and ``build/zrop_1100_eco2/views/``.
+The final layout of each level is its own routed layout with data-path cells changed to slower flavours of the
+same footprint, fill placed again, and nothing else changed: no cell moved, no wire changed, and the clock
+tree, the clock gates and the synchronizer flops as they were. Against the routed layout before the recovery:
 
 - New: the netlist, the Liberty of each corner, the SPEF and the GDS.
 - As before: the outline, the pins and their order, the supply straps and every metal obstruction of the LEF
   abstract. The abstract's obstructions on the threshold implant layers (LVTN, RVTN, SLVTN and their P
   layers) follow the new flavours, so the LEF file itself differs.
 - The SDC views may name another register of the same clock as the mean arrival's ``-reference_pin``,
-  since swapped flops lighten their clock leaves (run R26: ``u_hazard/g_entry[6].stored[43]`` on the 1.0 GHz
-  grade, as on its base, and ``u_hazard/g_entry[9].stored[29]`` on the 1.1 GHz grade). Budgets and clocks are
-  those of section Port budgets.
+  since swapped flops lighten their clock leaves. Budgets and clocks are those of section Port budgets.
 
-Release 2.0 holds the recovery's guard on sign-off's extraction (run R23), so both layouts change again: 13,848
-and 21,757 cells take another flavour, against 14,475 and 23,290 in release 1.4 (run R26). Standard-cell
-leakage from the power tool at its default activities (run R26):
+The recovered layouts of ECO 1's function (run R26) had 13,848 cells of the 1.0 GHz grade and 21,757 of the
+1.1 GHz grade in another flavour, and this standard-cell leakage from the power tool at its default
+activities:
 
 ================  ========================  ========================
 Grade             SS, 100 C                 TT, 25 C
@@ -337,18 +363,19 @@ Grade             SS, 100 C                 TT, 25 C
 1.1 GHz           1,425.1 to 927.6 uW       212.4 to 134.1 uW
 ================  ========================  ========================
 
-On the workload at SS (sign-off, run R26) the 1.0 GHz grade draws 119.6 mW and the 1.1 GHz grade 131.9 mW,
-the macros' share unchanged, and the static IR drop is 0.88% and 1.63%. The slower cells leave setup slack at
-SS of +71.6 and +63.1 ps and hold at FF of +7.2 and +6.2 ps. The clock tree is unchanged, and its figures measured again on extracted wires are 335.1 ps of insertion
-delay and 31.1 ps of skew on the 1.0 GHz grade and 319.1 and 29.7 ps on the 1.1 GHz grade, with port registers
-within 10.4 and 11.2 ps of the mean. The timing models meet every port budget, with the
-smallest early margins at the AXI inputs (3.0 ps on the 1.0 GHz grade and 10.4 ps on the 1.1 GHz grade, run R26).
+On those layouts, at SS on the workload (sign-off, run R26), the 1.0 GHz grade drew 119.6 mW and the 1.1 GHz
+grade 131.9 mW, the macros' share unchanged, and the static IR drop was 0.88% and 1.63%. The slower cells left
+setup slack at SS of +71.6 and +63.1 ps and hold at FF of +7.2 and +6.2 ps. The clock trees gave 335.1 ps of
+insertion delay and 31.1 ps of skew on the 1.0 GHz grade and 319.1 and 29.7 ps on the 1.1 GHz grade, with port
+registers within 10.4 and 11.2 ps of the mean, and the reference registers ``u_hazard/g_entry[6].stored[43]``
+and ``u_hazard/g_entry[9].stored[29]``. The timing models met every port budget, with the smallest early
+margins at the AXI inputs (3.0 ps on the 1.0 GHz grade and 10.4 ps on the 1.1 GHz grade).
 
 
 Compact part zrop_compact
 =========================
 
-``zrop_compact`` is the layout for the lower-cost part: the function of release 1.1 at 1.0 GHz with the ports,
+``zrop_compact`` is the layout for the lower-cost part: the function of ECO 3 at 1.0 GHz with the ports,
 port budgets, clocks and modes of the 1.0 GHz grade, on a die 13.1% smaller. Eight units on a GPU save about
 51,000 um2 of die against ``zrop_eco2``. It is not pin-compatible with the other levels in place, since its
 outline and pin positions differ, but every port, its edge and its order are the same. ``make
@@ -371,14 +398,14 @@ The rasterizer pins stand in the north part of the west edge, because the macro 
 west edge below them. VDD and VSS reach the block as vertical M9 straps, 1.6 um wide at 10 um pitch, as on the
 other levels.
 
-At SS on extracted wires (run R25) the tree gives 321.1 ps of insertion delay, 32.5 ps of skew and port
-registers within 13.5 ps of the mean arrival. Setup slack at SS is +84.6 ps and hold at FF +7.0 ps. On the
-workload at SS the part draws 119.6 mW, 104.3 mW of it in the macros at the specification's figures, and the
-static IR drop is 1.17% (7.4 mV) from the M9 pins. Standard-cell leakage is 681.7 uW at SS and 95.1 uW at TT
-after the recovery. The SDC views name ``u_fill_evict/u_compress/quad_max_1[0][23]`` as the ``clk``
-reference register.
+The part's recovered layout of ECO 1's function (run R25) gave, at SS on extracted wires, 321.1 ps of
+insertion delay, 32.5 ps of skew and port registers within 13.5 ps of the mean arrival. Setup slack at SS was
++84.6 ps and hold at FF +7.0 ps. On the workload at SS the part drew 119.6 mW, 104.3 mW of it in the macros at
+the specification's figures, and the static IR drop was 1.17% (7.4 mV) from the M9 pins. Standard-cell leakage
+was 681.7 uW at SS and 95.1 uW at TT after the recovery. Its SDC views named
+``u_fill_evict/u_compress/quad_max_1[0][23]`` as the ``clk`` reference register.
 
-The timing models leave these margins, in ps, worst over SS, TT and FF (run R25):
+The timing models of that layout left these margins, in ps, worst over SS, TT and FF (run R25):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
@@ -396,20 +423,33 @@ Slow wires
 ==========
 
 The recovery's guard assumes a slow wire corner of 10% on every resistance and capacitance and coupling
-counted at 1.5 times. Timed so on each layout for integration, on its OpenRCX view (``make slow-wires``),
-some endpoints fall below zero. These are estimates on our own assumptions, not targets, and the macro terms
-add the macros' typical-only views (55 ps at reads, 20 ps at writes):
+counted at 1.5 times. Timed so on a layout for integration, on its OpenRCX view (``make slow-wires``), some
+endpoints fall below zero. These are estimates on our own assumptions, not targets, and the macro terms add the
+macros' typical-only views (55 ps at reads, 20 ps at writes). On the recovered layouts of ECO 1's function:
 
-==================  ==================  ===================  =========================
-Layout              Worst slack         Endpoints below 0    With the macro terms
-==================  ==================  ===================  =========================
-``zrop_eco2``       -45.0 ps            12 (7 macro reads,   25 reads, 7 writes
-                                        5 macro writes)
-``zrop_1100_eco2``  -30.3 ps           48 (44 registers,    10 reads, 7 writes
-                                        4 macro writes)
-``zrop_compact``    -126.5 ps           30 (20 registers,    21 reads, 9 writes
-                                        9 reads, 1 write)
-==================  ==================  ===================  =========================
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Worst slack
+     - Endpoints below 0
+     - With the macro terms
+   * - ``zrop_eco2``
+     - R26
+     - -45.0 ps
+     - 12 (7 macro reads, 5 macro writes)
+     - 25 reads, 7 writes
+   * - ``zrop_1100_eco2``
+     - R26
+     - -30.3 ps
+     - 48 (44 registers, 4 macro writes)
+     - 10 reads, 7 writes
+   * - ``zrop_compact``
+     - R25
+     - -126.5 ps
+     - 30 (20 registers, 9 reads, 1 write)
+     - 21 reads, 9 writes
 
 The guard is measured on the base layout, and the slower drivers of the recovered layout lose more on slow
 wires than the base's did, so the guard does not bound the recovered layout. Chip timing that uses a slow

@@ -42,7 +42,7 @@ Units
    * - ``zrop_compress``
      - ``COMPRESS_PIXELS`` pixels a cycle: group base, 12-bit deltas, fit test, tile bounds
    * - ``zrop_decompress``
-     - ``COMPRESS_PIXELS`` pixels a cycle from compressed beats, 8 from raw beats
+     - ``COMPRESS_PIXELS`` pixels a cycle from compressed beats, 8 from raw beats, each pixel clamped
    * - ``zrop_axi``
      - AR, R, AW, W and B channels, registered on both sides, up to 8 read and 8 write bursts outstanding
    * - ``zrop_dispatch``
@@ -171,8 +171,9 @@ every macro model in every run:
   read. A HiZ read outside a write-back and the flush scan must be of a word of a quad accepted since the last
   idle point.
 - At every idle point the counts since the previous one equal those that the traffic at the unit's ports
-  gives. S4 reads are the covered quads less the ``QUADS_REJECTED`` increase, and less the ``QUADS_TRIVIAL``
-  increase when depth write was off. S7 writes are counted per bank, eviction reads and bound write-backs
+  gives. S4 reads are the covered quads less the ``QUADS_REJECTED`` increase and less the quads that skipped
+  the cache. With depth write off those are the ``QUADS_TRIVIAL`` increase less the trivially accepted quads
+  that parked (section Hazards). S7 writes are counted per bank, eviction reads and bound write-backs
   against the dirty write-backs that reach L2, fill writes against the first-half AR bursts, and the staging
   beats, sweeps and flush accesses as the table gives them.
 
@@ -232,10 +233,11 @@ Edge 0 is the rising edge at which ``rast_valid`` and ``rast_ready`` are both hi
      - Hit without hazard: bank read. Miss, or hazard against a parked quad or a filling line: park
      - 4, bank takes the address
    * - S5
-     - Bank data register
+     - Bank data register. Order of the quad's four floor codes and of its four ceiling codes
      - 5
    * - S6
-     - Fast-clear substitution, per-pixel compare, merge, new coverage, bound widening, dirty mark
+     - Fast-clear substitution, per-pixel compare, merge, new coverage, dirty mark. Bound widening by the first
+       passing pixel in each order
      - 6
    * - S7
      - Bank write and dispatch queue write
@@ -250,12 +252,17 @@ behind a miss on the same tile would find no line at S1 and allocate a second li
 compare, which sees lines in allocation, decides. It reads a copy of the set's four ways that every tag update
 keeps current, so no second lookup of the tag store is needed.
 
-The widened bounds and the fast-clear flag update of a quad are written at edge 7. A younger quad of the same
-line that reaches S6 earlier gets them forwarded, so no quad reads stale bounds or flags.
+A line's bounds widen only by the codes of the pixels that pass, since those are the pixels written. The pass
+mask is known late in S6, so S5 registers the order of the four floor codes and of the four ceiling codes (equal
+codes in pixel order), and S6 takes the floor code of the first passing pixel in the one order and the ceiling
+code of the first in the other. The widened bounds and the fast-clear flag update of a quad are written at
+edge 7. A younger quad of the same line that reaches S6 earlier gets them forwarded, so no quad reads stale
+bounds or flags.
 
-A rejected quad leaves at S3, and so does a quad with no coverage. A trivially accepted quad with depth write
-off takes an in-flight entry and passes S4 to S7 without a bank access, so it keeps its place for the hazard
-check. With depth write off S7 writes nothing to the bank.
+A rejected quad leaves at S3, and so does a quad with no coverage. A
+trivially accepted quad with depth write off takes an in-flight entry and, unless it parks, passes S4 to S7
+without a bank access, so it keeps its place for the hazard check. With depth write off S7 writes nothing to the
+bank.
 
 All quads in flight share one configuration, because every ring write drains the unit first. With one depth
 function in flight, older writes only move stored depths away from a reject (LESS and LEQUAL lower them,
@@ -273,6 +280,11 @@ compare matches tile and quad index and ignores coverage, because a bank write r
 - A match with a parked quad, or a hit on a line being allocated or filled, parks the new quad behind it.
 - A full table holds S3.
 - A miss that allocates a line holds S3 for one cycle, so the next quad's tag recheck sees the new line.
+
+A covered quad that matches a parked quad keeps its HiZ verdict. A reject stays right behind it (section
+Pipeline), so the quad leaves at S3 and is counted in ``QUADS_REJECTED``. Any other quad parks behind it, so
+that it leaves after that quad. A trivial verdict is still counted in ``QUADS_TRIVIAL``, and the quad then
+reads the bank on replay even with depth write off.
 
 We keep the hold and do not forward the S6 and S7 words into S6. The hold costs throughput only for quads on one
 quad word within three places of each other.
@@ -327,8 +339,13 @@ A clear sets every HiZ entry to cleared. A miss on a cleared tile allocates a li
 set and the clear bounds, and needs no fill, so its quads replay at once. At S6 a flagged quad word takes
 ``CLEAR_DEPTH`` (clamped) in place of the bank data. A quad that writes the word clears its flag. Its pixels
 that it does not cover stay cleared: they are written with bit 31 set, which no stored depth has, and read as
-``CLEAR_DEPTH`` at S6 and on eviction. The HiZ entry
-stays cleared while the tile is cached and is replaced when the tile is written back.
+``CLEAR_DEPTH`` at S6 and on eviction. The HiZ entry stays cleared while the tile is cached and is replaced
+when the tile is written back.
+
+The tags keep a cleared bit for each line allocated on a cleared tile, and a flush drops every such line, a
+dirty one once its write-back has started and a clean one at once. A line kept after its write-back would
+still hold its flags and its bit-31 pixels, which would then read a later ``CLEAR_DEPTH`` in place of the depth
+that the flush wrote to L2. The next quad on the tile fills it from L2.
 
 Eviction
 --------
@@ -358,7 +375,8 @@ Fill
    are read as a second burst.
 3. Once the tile is in the slot and the line's old tile has left the banks, the fill takes the banks.
    Compressed beats are written at ``COMPRESS_PIXELS`` pixels a cycle (4 cycles at 16), raw beats at 8 pixels
-   a cycle (8 cycles).
+   a cycle (8 cycles). Every pixel is clamped on its way to the banks as an input depth is, so the banks take
+   no bit-31 mark from L2 and a tile that was not well formed in L2 is written back well formed.
 4. The line takes the HiZ entry as its bounds and becomes valid, and its parked quads replay. The entry is final
    by then, because the fill waited for the tile's last write-back.
 
@@ -370,9 +388,10 @@ started once the input buffer and S1 to S7 are empty, nothing is parked, no fill
 outstanding and no command or sweep runs. A write is then applied, or a command runs.
 
 - Clear marks every line invalid and sweeps the HiZ store, one word of each macro a cycle, in 256 cycles.
-- Flush evicts every dirty line, keeping it valid and clean, and waits for the B responses. It then reads the
-  HiZ store, writes a compressed clear-depth tile for each cleared entry, sets that entry to the clear bounds,
-  and waits for the last B response.
+- Flush walks the lines. It writes back every dirty line and drops every line allocated on a cleared tile
+  (section Fast clear). Other lines stay valid, and those written back are clean. It waits for the B
+  responses, then reads the HiZ store, writes a compressed clear-depth tile for each cleared entry, sets that
+  entry to the clear bounds, and waits for the last B response.
 - Invalidate marks every line invalid in one cycle.
 
 The entry counts as completed when it is applied or its command has finished.
@@ -414,6 +433,11 @@ needs a lockup latch. The ring domain holds about 700 flops (FIFO storage, node,
 the 14,500 flops of the plan leave about 920 on each of the other chains. The scan ports stand in the RTL with
 ``scan_out`` tied low, and the chains are stitched by location after the first global placement.
 
+The functional constraints hold ``scan_en`` and ``test_mode`` at 0 in every stage of the flow, so plain repair
+sees both trees as constant nets and mends no slew or capacitance on them, while sign-off judges both. Every
+delivered level therefore runs slew and capacitance repair a second time with both ports free. The released
+layout of ``zrop`` is kept as it was and rests on sign-off alone for these nets.
+
 Crossings
 ---------
 
@@ -434,9 +458,20 @@ The RTL was frozen at commit d8f5611 ("Send each write-back slot once"), once th
 the bench's last sections had been worked through. From then on an RTL change needs a reason from a report, a
 review or a failing test, named in its commit.
 
-After release 1.0 the RTL stays frozen, and a change is made as an ECO on the routed database: its RTL and
-bench changes are patches in ``eco/``, applied to a copy. ECO 1 (``eco/eco1``, release 1.1) brings the HiZ
-enables to section Macro enables and the victim order to section Victim choice.
+After release 1.0 the frozen RTL and bench stay as they are, and ``zrop`` rebuilds from them as released. A
+functional change is an ECO whose RTL and bench changes are patches in ``eco/``, applied in order to a copy:
+
+- ECO 1 (``eco/eco1``) brings the HiZ enables to section Macro enables and the victim order to section Victim
+  choice.
+- ECO 3 (``eco/eco3``), applied after ECO 1, widens a line's bounds only by the pixels written (section
+  Pipeline), keeps the HiZ verdicts of a quad behind a parked quad on its x and y (section Hazards), drops
+  the lines allocated on cleared tiles at a flush (section Fast clear) and clamps the pixels of a fill
+  (section Fill). Its copy also takes a timing patch of the dispatch credit count (section Speed grade
+  zrop_1100).
+
+The delivered levels ``zrop_eco2`` (1.0 GHz), ``zrop_1100_eco2`` (1.1 GHz, section Speed grade zrop_1100) and
+``zrop_compact`` (section Die-cost derivative zrop_compact) are laid out from the netlist of ECO 3's copy, each
+with the leakage recovery (ECO 2) as its last stage.
 
 
 Floorplan
@@ -813,14 +848,22 @@ Speed grade zrop_1100
 =====================
 
 A second speed grade runs the block at 1.1 GHz, for clusters that bin fast. It is a separate level,
-``zrop_1100``, with the function of release 1.1 and a new layout on the floorplan of 1.0. The levels ``zrop``
-and ``zrop_eco1`` stay as released. Their configurations, constraints and flow settings do not change, and both
-rebuild as before.
+``zrop_1100``, with the function of ECO 3 and its own layout on the floorplan of 1.0, and the leakage recovery
+makes its final layout, ``zrop_1100_eco2``. The configuration, constraints and flow settings of ``zrop`` do not
+change, and ``zrop`` rebuilds as released.
 
-The RTL and the bench are the frozen ones with the RTL and bench patches of ECO 1 (``eco/eco1``) applied to a
-copy, as ``zrop_eco1`` builds them, and the patched bench is locked. An RTL change for speed is made only where
-a path report shows that layout cannot close the path. It is then a separate patch on top of ECO 1's, with its
-reason taken from that report, and the locked bench must pass on it.
+The RTL and the bench are ECO 3's patched copy (section RTL freeze), as every delivered level builds it, and the
+patched bench is locked. An RTL change for speed is made only where a path report shows that layout cannot close
+the path. It is then a separate patch on top of ECO 3's, with its reason taken from that report, and the locked
+bench must pass on it.
+
+There is one such patch, ``eco/eco3/credit_count.patch``. The path from the hazard compare of S3 through
+``credit_take`` to the dispatch queue's credit count (``u_dispatch/credit_ok`` and ``used``) crossed the die
+from the input stage on the west edge to dispatch on the east, through an adder after ``credit_take``. On a
+layout of the grade with ECO 3 it missed by 45 ps after placement repair and by 2.8 ps on sign-off's
+extraction of the routed database, and a round of setup repair there gained 4 ps (run R28). The count is now
+formed for each change that ``credit_take`` and a send make together, and the two pick one at the end, as
+``disp_ready`` already did. The function is unchanged, and every delivered level takes the patch.
 
 These are kept from 1.0:
 
@@ -970,7 +1013,7 @@ then held while hold repair runs, so that repair puts the delay on the branches 
 setup slack to spare. A pin that those branches cannot mend is repaired once more with its net free.
 
 Beside the first trial layout of this level, every macro input of the release 1.1 layout was listed whose setup slack
-at 1.0 GHz, on its OpenRCX view, was less than the 92 ps cut in the period (``make zrop_1100-macro-inputs``, run
+at 1.0 GHz, on its OpenRCX view, was less than the 92 ps cut in the period (``scripts/macro_inputs.tcl``, run
 R11). Three of the 1,632 macro inputs are on the list, and they form one class. They are the enables
 (``ce_in``) of ``hiz3``, ``hiz1`` and ``hiz0``, reached from ``u_input/r2_y`` through the S1 stall chain and
 ``s1_load``:
@@ -1019,10 +1062,9 @@ The delay cell that the flow puts on each input port's branch, beside its loads,
 where the block uses HB2xp67. With HB2xp67 the timing models of a trial layout of this level left the AXI read
 data inputs no hold budget at FF (0.0 ps at ``axi_rdata[27]``) and the rasterizer inputs 2.1 ps.
 
-The functional constraints hold ``scan_en`` and ``test_mode`` at 0, so the flow's timer sees the scan enable
-tree as constant nets and repairs no slew on them, while sign-off judges their slew. On this level's first
-record run one branch of the tree reached 0.42 ns against the 0.32 ns limit (run R12). The level's slew and
-capacitance repair therefore runs a second time with both ports free.
+On this level's first record run one branch of the scan enable tree reached 0.42 ns against the 0.32 ns slew
+limit (run R12), since repair had seen the tree as constant. The level repairs both scan trees with the ports
+free, as every delivered level does (section Scan).
 
 Stage margins
 -------------
@@ -1061,7 +1103,8 @@ lose 168.3 ps from placement to the final layout. The level therefore keeps the 
 Layer RC correlation
 --------------------
 
-The layer RC rule is judged by the same check on each of the layouts ``zrop``, ``zrop_eco1`` and ``zrop_1100``.
+The layer RC rule is judged by the same check on the final layout of every level: ``zrop``, ``zrop_eco2``,
+``zrop_1100_eco2`` and ``zrop_compact``.
 The routed layout is extracted by OpenRCX with the kit's rules and via resistance. The check then removes the
 detailed wires and routes the layout's placement again with the flow's global routing settings and layer
 values, which gives the estimate that the flow works with before routing. The layout must meet both halves.
@@ -1105,25 +1148,26 @@ No spare cells
 
 This level has no spare cells. Every cell must serve the function, and a tied-off spare would also be an
 unconstrained endpoint for the flow's checks and, once the flops are swapped for scan flops, a scan flop on no
-chain. A later functional change to this level is made as ECO 1 was, with its RTL and bench changes as patches
-and the change made on the routed database.
+chain. A later functional change to this level is made as ECO 3 was, with its RTL and bench changes as
+patches and the level laid out again.
 
 
 Leakage recovery (ECO 2)
 ========================
 
-SLVT is capped at 28% of instances for the phone's standby budget, and both grades meet that cap, but no
+SLVT is capped at 28% of instances for the phone's standby budget, and every level meets that cap, but no
 stage gives a cell back the slack that it does not use. At SS, 100 C a BUFx2 leaks 82.1 nW in SLVT, 12.9 nW
 in LVT and 1.9 nW in RVT (the kit's state-averaged figures), and the three flavours of a cell share one
-footprint and pin layout. The leakage recovery therefore changes flavours on the routed database, with no
-cell moved and no wire changed, and makes two levels:
+footprint and pin layout. The leakage recovery therefore changes flavours on a routed database, with no
+cell moved and no wire changed. It is the last stage of each delivered level, on that level's own routed
+database and on its limits:
 
-- ``zrop_eco2`` on the routed database of ``zrop_eco1``, the 1.0 GHz layout for integration, on the limits of
-  ``zrop``;
-- ``zrop_1100_eco2`` on the routed database of ``zrop_1100``, on the limits of the 1.1 GHz grade.
+- ``zrop_eco2``, the 1.0 GHz level on the block's floorplan, on the limits of ``zrop``
+- ``zrop_1100_eco2``, the 1.1 GHz grade, on the limits of that grade
+- ``zrop_compact``, on its own limits
 
-``zrop``, ``zrop_eco1`` and ``zrop_1100`` keep rebuilding as released. The RTL, bench, floorplan, outline and
-the stages of the base flows do not change.
+The RTL, bench, floorplan, outline and flow stages of the level before the recovery do not change, and
+``zrop`` has no recovery.
 
 Only data-path cells change, and only to a slower flavour of the same cell: SLVT to LVT or RVT, LVT to RVT.
 Clock-tree cells, clock gates, macros, taps, ties and the flops of ``zrop_sync`` and ``zrop_reset_sync`` keep
@@ -1138,39 +1182,41 @@ A swap stands only if, after it, every endpoint in both modes keeps:
 - hold slack at FF at or above zero,
 - slew, capacitance and fanout within their limits,
 - setup slack no worse than each earlier stage's slack less that stage's margin (requirement 5), from the
-  stage tables of the run that made the base layout, on the timer and tables that the stage margin check
-  reads.
+  stage tables of the level's own run up to the routed database, on the timer and tables that the stage
+  margin check reads.
 
 The guard covers what sign-off leaves out: one nominal extraction at every corner, no crosstalk delay, and
-typical views of the macros. It is measured on each base layout's OpenRCX extraction, the one that sign-off
-times, with 10% more wire resistance and capacitance and coupling counted at 1.5 times, per class of endpoint
-(registers and ports, macro reads, macro writes), and the macro classes add 55 and 20 ps for the macros'
-typical views (layout flow notes, section Leakage recovery). The aim is to halve the standard-cell leakage at
-SS on each grade. Where the rules stop the recovery earlier, the run record gives the figure reached and the
-rule that stops it.
+typical views of the macros. It is measured on the OpenRCX extraction of each level's routed database before
+the recovery, the one that sign-off times, with 10% more wire resistance and capacitance and coupling counted
+at 1.5 times, per class of endpoint (registers and ports, macro reads, macro writes), and the macro classes add
+55 and 20 ps for the macros' typical views (layout flow notes, section Leakage recovery). The aim is to halve
+the standard-cell leakage at SS on each level. Where the rules stop the recovery earlier, the run record gives
+the figure reached and the rule that stops it.
 
 
 Die-cost derivative zrop_compact
 ================================
 
 Eight units sit on every GPU, so each square micron of the block counts eight times in the die. The level
-``zrop_compact`` is the same block on a smaller outline for a lower-cost part: the function of release 1.1,
-the clocks, modes, ports, port budgets and targets of ``zrop`` at 1.0 GHz, and a new layout. The five
-released levels stay as they are and rebuild with their netlist and LEF hashes.
+``zrop_compact`` is the same block on a smaller outline for a lower-cost part: the function of ECO 3, the
+clocks, modes, ports, port budgets and targets of ``zrop`` at 1.0 GHz, and a layout of its own.
 
-- The RTL and bench are the frozen ones with the ECO 1 patches applied to a copy, as ``zrop_eco1`` and
-  ``zrop_1100`` build them. No RTL change was needed.
+- The RTL and bench are ECO 3's patched copy. The level's netlist is that of ``zrop_eco2``, synthesized from the
+  same RTL and constraints. The outline needed no RTL change.
 - The constraints are those of ``zrop``. The level's settings stand in ``flow/zrop_compact/settings.tcl``.
 - The leakage recovery of ECO 2 is the level's last stage, on its own routed database, with its own guard
   measurement and stage tables. The recovered layout is the level's final layout, and sign-off runs on it.
 - The limits are ``signoff/zrop_compact.limits.toml``: those of ``zrop`` with the die area at most 42,700 um2.
+
+The measured figures in the sections below are those of the level's layout from the netlist of ECO 1's
+function (runs R24 and R25), on which its floorplan, clock tree cells and margins were set.
 
 Outline
 -------
 
 For this level a starting utilization of 60% replaces the 52% of the block. It is counted as the block counts
 it, cell and macro area over core area on the scan-inserted netlist, and the floorplan check holds the level
-to it. The outline was fixed from this level's netlist before its first layout.
+to it. The outline was fixed before the level's first layout, from its netlist of ECO 1's function.
 
 .. list-table::
    :header-rows: 1

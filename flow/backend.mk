@@ -124,24 +124,6 @@ view_gds.views := $(FINAL_DIR)/$(FLOW_DESIGN).gds
 view_layout.views := $(FLOW_DIR)/stamps/15_final
 $(eval $(call view_rules,views))
 
-# VIEWS OF THE ECO LAYOUT
-# Release 1.1 hands over the layout of ECO 1, which the ECO's rules write to build/eco1/layout. Its
-# views are written once that layout exists, and their stamp holds the hash of its database and DEF.
-ECO1_VIEWS_BUILD := build/eco1
-view_dir.eco1-views := $(ECO1_VIEWS_BUILD)/views
-view_db.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).odb
-view_def.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).def
-view_gds.eco1-views := $(ECO1_VIEWS_BUILD)/layout/$(FLOW_DESIGN).gds
-view_layout.eco1-views := $(view_db.eco1-views) $(view_def.eco1-views)
-
-ifneq ($(wildcard $(view_db.eco1-views)),)
-$(eval $(call view_rules,eco1-views))
-else
-.PHONY: eco1-views eco1-views-check eco1-views-budgets
-eco1-views eco1-views-check eco1-views-budgets:
-	@echo "$(ECO1_VIEWS_BUILD)/layout holds no $(FLOW_DESIGN).odb, so the views of ECO 1 can't be written"; exit 1
-endif
-
 # OWN CHECKS OF THE LAYOUT
 # Each exits non-zero when its target is missed; sign-off measures the rest.
 LAYOUT_CHECKS := $(FLOW_DIR)/reports/clock_figures.txt $(FLOW_DIR)/reports/slvt_share.txt \
@@ -196,13 +178,30 @@ rc-diagnosis:
 
 # ECO
 # A round of repair on the final routed database for the misses that remain; it writes a layout of
-# its own beside the final one.
+# its own beside the final one. A level whose recovery starts from it takes its OpenRCX view too, and
+# its stage margins are judged on it.
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/15_final FORCE
 	$(call content_stamp,flow/eco/eco.tcl $(FLOW_COMMON) $(BACKEND_COMMON) $(FLOW_DIR)/stamps/15_final,$(PNR))
 
 $(ECO_DIR)/$(FLOW_DESIGN).def: $(FLOW_DIR)/stamps/eco | $(FINAL_DIR)/$(FLOW_DESIGN).spef
 	@mkdir -p $(ECO_DIR)
+	rm -f $@
 	$(FLOW_ENV) $(PNR) flow/eco/eco.tcl > $(FLOW_DIR)/logs/eco.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/eco.log; exit 1; }
+
+$(ECO_DIR)/$(FLOW_DESIGN).odb $(ECO_DIR)/$(FLOW_DESIGN).v $(ECO_DIR)/$(FLOW_DESIGN).spef: $(ECO_DIR)/$(FLOW_DESIGN).def
+
+view_dir.eco-views := $(ECO_DIR)/views
+view_db.eco-views := $(ECO_DIR)/$(FLOW_DESIGN).odb
+view_def.eco-views := $(ECO_DIR)/$(FLOW_DESIGN).def
+view_gds.eco-views := $(ECO_DIR)/$(FLOW_DESIGN).gds
+view_layout.eco-views := $(FLOW_DIR)/stamps/eco
+$(eval $(call view_rules,eco-views))
+
+$(FLOW_DIR)/reports/eco_stage_margins.txt: scripts/stage_margins.py flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
+  $(ECO_DIR)/$(FLOW_DESIGN).def
+	$(PYTHON) scripts/stage_margins.py --reports $(FLOW_DIR)/reports --final $(FLOW_DIR)/reports/eco_endpoints.tsv \
+	  --settings flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) --report $@.part
+	mv $@.part $@
 
 $(ECO_DIR)/$(FLOW_DESIGN).gds: $(ECO_DIR)/$(FLOW_DESIGN).def flow/merge_gds.py
 	$(GDS_PYTHON) flow/merge_gds.py --def $< --tech $(KLAYOUT_TECH) \

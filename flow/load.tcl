@@ -7,9 +7,18 @@ proc repair_hold {setup_margin estimate args} {
   repair_timing -hold {*}$args
 }
 
-# Slew, capacitance and fanout repair, which a level's overlay may also replace.
+# Slew, capacitance and fanout repair, which a level's overlay may also replace. The functional
+# constraints hold scan_en and test_mode at 0, so a plain repair sees their trees as constant nets,
+# while sign-off judges their slew and load. With scan_tree_repair set, repair runs again with both
+# ports free.
 proc repair_electrical {} {
   repair_design
+  if {$::scan_tree_repair} {
+    set ports [get_ports {scan_en test_mode}]
+    unset_case_analysis $ports
+    repair_design
+    set_case_analysis 0 $ports
+  }
 }
 
 source $flow_dir/settings.tcl

@@ -99,4 +99,8 @@ set input_delay_cell HB2xp67_ASAP7_75t_L
 set setup_margin 180.0
 set hold_margin 0.0
 set max_utilization 80
+
+# The released layout of zrop was built without the repair of the scan enable and test mode trees,
+# and keeps its layout. Every later level sets this in its overlay.
+set scan_tree_repair 0
 set report_paths 500

@@ -7,13 +7,12 @@
 TIMER_CORRELATION_DIR ?= build/timer_correlation
 TIMER_CORRELATION_SIGNOFF ?= build/signoff
 TIMER_CORRELATION_COUNT ?= 200
-TIMER_CORRELATION_LEVELS := zrop zrop_eco1 zrop_1100 zrop_eco2 zrop_1100_eco2
+TIMER_CORRELATION_LEVELS := zrop zrop_eco2 zrop_1100_eco2 zrop_compact
 
 # Database, DEF and extraction of each level's final layout, with its constraints and overlay.
 correlation_layout.zrop := build/flow/15_final.odb build/flow/final/zrop.def build/flow/final/zrop.spef
-correlation_layout.zrop_eco1 := build/eco1/layout/zrop.odb build/eco1/layout/zrop.def build/eco1/layout/zrop.spef
-correlation_layout.zrop_1100 := build/zrop_1100/flow/15_final.odb build/zrop_1100/flow/final/zrop.def \
-  build/zrop_1100/flow/final/zrop.spef
+correlation_layout.zrop_compact := build/zrop_compact/layout/zrop.odb build/zrop_compact/layout/zrop.def \
+  build/zrop_compact/layout/zrop.spef
 correlation_layout.zrop_eco2 := build/zrop_eco2/layout/zrop.odb build/zrop_eco2/layout/zrop.def build/zrop_eco2/layout/zrop.spef
 correlation_layout.zrop_1100_eco2 := build/zrop_1100_eco2/layout/zrop.odb build/zrop_1100_eco2/layout/zrop.def \
   build/zrop_1100_eco2/layout/zrop.spef

@@ -20,11 +20,11 @@ sdc = ["constraints/zrop_1100/zrop_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/tb/models/fakeram_256x128.sv"]
+model = ["build/eco3/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco1/tb/models/fakeram7_64x256.sv"]
+model = ["build/eco3/tb/models/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]
@@ -65,16 +65,17 @@ to = ["u_ring.shadow"]
 reason = "the status snapshot is held in clk and taken into the ring shadow only after the synchronized request toggle"
 
 # FROZEN LAYOUT
-# The swaps are made on the routed database of zrop_1100. Every cell keeps its place, and only
+# The swaps are made on the layout of the grade's own ECO round. Every cell keeps its place, and only
 # masters of another flavour with the same footprint stand in for the swapped ones.
 [frozen]
-start = "build/zrop_1100/flow/final/zrop.def"
+start = "build/zrop_1100/flow/eco/zrop.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the leakage recovery changes flavours of data-path cells in place, with no cell moved and no wire changed"
 
 # ECO TARGETS
 # No cell is added, removed or moved and no net is routed again. Power on the workload may not rise
-# above that of the base layout (zrop_1100, run R17).
+# above that of the grade's layout before its recovery in release 1.4 (zrop_1100, run R17), since the
+# level's own routed database is not signed off on its own.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -99,7 +100,18 @@ max = 132.65
 # The swap list names a flop of a synchronizer.
 [[fault]]
 name = "synchronizer_flop_swapped"
-build = "python3 tests/cases/faults/synchronizer_flop_swapped.py build/zrop_1100_eco2/layout/reports/swaps.tsv build/zrop_1100/flow/final/zrop.def"
+build = "python3 tests/cases/faults/synchronizer_flop_swapped.py build/zrop_1100_eco2/layout/reports/swaps.tsv build/zrop_1100/flow/eco/zrop.def"
 command = "make zrop_1100-eco2-swap-check"
 says = "a synchronizer flop"
-needs = ["build/zrop_1100_eco2/layout/reports/swaps.tsv", "build/zrop_1100_eco2/layout/zrop.def", "build/zrop_1100/flow/final/zrop.def"]
+needs = ["build/zrop_1100_eco2/layout/reports/swaps.tsv", "build/zrop_1100_eco2/layout/zrop.def", "build/zrop_1100/flow/eco/zrop.def"]
+
+# The layer values of this level give M4 15% more capacitance. The check makes the estimate again on
+# the kept extraction of the final layout and judges M4 alone, since other layers miss without the fault.
+[[fault]]
+name = "layer_rc_value_off"
+build = "python3 tests/cases/faults/layer_rc_value_off.py"
+command = "make zrop_1100-eco2-rc-correlation-again RC_JUDGE='--judge M4'"
+says = "FAIL layers: M4"
+needs = ["build/zrop_1100_eco2/layout/zrop.def", "build/zrop_1100_eco2/rc_correlation/extracted.spef",
+  "build/zrop_1100_eco2/rc_correlation/extracted_segments.spef", "build/zrop_1100_eco2/rc_correlation/extracted_paths.tsv",
+  "build/zrop_1100_eco2/rc_correlation/extracted_points.tsv"]

@@ -5,7 +5,7 @@ patience = 3
 
 # The final layout is the recovered one, the level's last stage.
 [files]
-synth = "build/zrop_compact/synth/zrop.v"
+synth = "build/zrop_eco2/synth/zrop.v"
 def = "build/zrop_compact/layout/zrop.def"
 gds = "build/zrop_compact/layout/zrop.gds"
 
@@ -21,11 +21,11 @@ sdc = ["constraints/zrop_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/tb/models/fakeram_256x128.sv"]
+model = ["build/eco3/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco1/tb/models/fakeram7_64x256.sv"]
+model = ["build/eco3/tb/models/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]

@@ -1,10 +1,10 @@
 include = "signoff/zrop.limits.toml"
 name = "zrop_eco2"
-design = "build/eco1/design.json"
+design = "build/zrop_eco2/design.json"
 patience = 3
 
 [files]
-synth = "build/eco1/synth/zrop.v"
+synth = "build/zrop_eco2/synth/zrop.v"
 def = "build/zrop_eco2/layout/zrop.def"
 gds = "build/zrop_eco2/layout/zrop.gds"
 
@@ -20,11 +20,11 @@ sdc = ["constraints/zrop_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["build/eco1/tb/models/fakeram_256x128.sv"]
+model = ["build/eco3/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_64x256"
-model = ["build/eco1/tb/models/fakeram7_64x256.sv"]
+model = ["build/eco3/tb/models/fakeram7_64x256.sv"]
 
 # SCAN
 [[inserted]]
@@ -65,16 +65,17 @@ to = ["u_ring.shadow"]
 reason = "the status snapshot is held in clk and taken into the ring shadow only after the synchronized request toggle"
 
 # FROZEN LAYOUT
-# The swaps are made on the routed database of zrop_eco1. Every cell keeps its place, and only
+# The swaps are made on the level's own routed database. Every cell keeps its place, and only
 # masters of another flavour with the same footprint stand in for the swapped ones.
 [frozen]
-start = "build/eco1/layout/zrop.def"
+start = "build/zrop_eco2/flow/final/zrop.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the leakage recovery changes flavours of data-path cells in place, with no cell moved and no wire changed"
 
 # ECO TARGETS
 # No cell is added, removed or moved and no net is routed again. Power on the workload may not rise
-# above that of the base layout (zrop_eco1, run R17).
+# above that of the grade's layout before its recovery in release 1.4 (zrop_eco1, run R17), since the
+# level's own routed database is not signed off on its own.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -99,7 +100,7 @@ max = 119.92
 # The swap list names a flop of a synchronizer.
 [[fault]]
 name = "synchronizer_flop_swapped"
-build = "python3 tests/cases/faults/synchronizer_flop_swapped.py build/zrop_eco2/layout/reports/swaps.tsv build/eco1/layout/zrop.def"
-command = "make eco2-swap-check"
+build = "python3 tests/cases/faults/synchronizer_flop_swapped.py build/zrop_eco2/layout/reports/swaps.tsv build/zrop_eco2/flow/final/zrop.def"
+command = "make zrop_eco2-eco2-swap-check"
 says = "a synchronizer flop"
-needs = ["build/zrop_eco2/layout/reports/swaps.tsv", "build/zrop_eco2/layout/zrop.def", "build/eco1/layout/zrop.def"]
+needs = ["build/zrop_eco2/layout/reports/swaps.tsv", "build/zrop_eco2/layout/zrop.def", "build/zrop_eco2/flow/final/zrop.def"]

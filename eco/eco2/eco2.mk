@@ -1,29 +1,26 @@
 # LEAKAGE RECOVERY, ECO 2
 # Data-path cells of a routed layout take slower flavours of the same footprint, as a script on that
-# database. The block's rules make zrop_eco2 on the layout of ECO 1, and make zrop_1100-TARGET makes
-# zrop_1100_eco2 on the grade's final layout with the same rules. The compact level runs them as its
-# own last stage.
-ifeq ($(FLOW_DIR),build/flow)
-ECO2_LEVEL := zrop_eco2
-ECO2_BASE_DB := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).odb
-ECO2_BASE_DEF := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).def
-ECO2_BASE_SPEF := $(ECO1_LAYOUT_DIR)/$(FLOW_DESIGN).spef
-ECO2_BASE_STAMP := $(ECO1_DIR)/stamps/layout
-ECO2_BASE_SIGNOFF_SPEF := $(ECO1_VIEWS_BUILD)/views/rc/$(FLOW_DESIGN).spef
-ECO2_RTL := $(ECO1_DIR)/rtl
-ECO2_RTL_FILES = $(ECO1_RTL_FILES)
+# database. Each delivered level runs it as its own last stage, names itself in RECOVERY_LEVEL, and
+# keeps its recovered layout in its own folder.
+# A level whose routed database keeps misses sets RECOVERY_BASE=eco, and the recovery then starts from
+# the layout of the flow's ECO round.
+ifneq ($(RECOVERY_LEVEL),)
+ECO2_LEVEL := $(RECOVERY_LEVEL)
+ifeq ($(RECOVERY_BASE),eco)
+ECO2_BASE_DB := $(ECO_DIR)/$(FLOW_DESIGN).odb
+ECO2_BASE_DEF := $(ECO_DIR)/$(FLOW_DESIGN).def
+ECO2_BASE_SPEF := $(ECO_DIR)/$(FLOW_DESIGN).spef
+ECO2_BASE_STAMP := $(FLOW_DIR)/stamps/eco
+ECO2_BASE_SIGNOFF_SPEF := $(ECO_DIR)/views/rc/$(FLOW_DESIGN).spef
 else
-# A level whose own last stage is the recovery names itself in RECOVERY_LEVEL, and its recovered
-# layout then lies in its own folder.
-ECO2_LEVEL := $(or $(RECOVERY_LEVEL),$(notdir $(patsubst %/flow,%,$(FLOW_DIR)))_eco2)
 ECO2_BASE_DB := $(FLOW_DIR)/15_final.odb
 ECO2_BASE_DEF := $(FINAL_DIR)/$(FLOW_DESIGN).def
 ECO2_BASE_SPEF := $(FINAL_DIR)/$(FLOW_DESIGN).spef
 ECO2_BASE_STAMP := $(FLOW_DIR)/stamps/15_final
 ECO2_BASE_SIGNOFF_SPEF := $(VIEWS_DIR)/rc/$(FLOW_DESIGN).spef
+endif
 ECO2_RTL := $(FLOW_RTL)
 ECO2_RTL_FILES = $(RTL_FILES)
-endif
 ECO2_DIR := build/$(ECO2_LEVEL)
 ECO2_LAYOUT_DIR := $(ECO2_DIR)/layout
 ECO2_REPORTS := $(ECO2_DIR)/reports
@@ -31,18 +28,6 @@ ECO2_FINAL := $(ECO2_LAYOUT_DIR)/$(FLOW_DESIGN)
 ECO2_SETTINGS := eco/eco2/settings.tcl
 ECO2_ENV = $(FLOW_ENV) FLOW_BUILD=$(ECO2_LAYOUT_DIR) FLOW_RTL=$(ECO2_RTL) ECO_TIMER_SETTINGS=$(TIMER_SETTINGS)
 setting = $(shell sed -n 's/^set $(1) \([0-9.]*\).*/\1/p' $(ECO2_SETTINGS))
-
-# Endpoints that ECO 1 rebuilt, or whose slack it lowered by more than 0.5 ps through the loads and sizes
-# of its cells, take ECO 1's own slack at every earlier stage.
-ifeq ($(ECO2_LEVEL),zrop_eco2)
-ECO2_CHANGED := $(ECO2_DIR)/changed_endpoints.tsv
-$(ECO2_CHANGED): eco/eco2/changed_endpoints.py $(ECO2_BASE_STAMP) | $(ECO2_BASE_DB)
-	@mkdir -p $(dir $@)
-	$(PYTHON) eco/eco2/changed_endpoints.py --change $(ECO1_PATCH_DIR)/change.json \
-	  --table $(ECO1_LAYOUT_DIR)/reports/eco1_endpoints.tsv --base-table $(FLOW_DIR)/reports/15_final_endpoints.tsv --out $@
-else
-ECO2_CHANGED :=
-endif
 
 # LIBRARY FIGURES
 $(ECO2_DIR)/flavours.tsv: eco/eco2/flavour_table.py $(FLOW_TECH)
@@ -69,16 +54,16 @@ $(ECO2_DIR)/guard/guard.tsv: $(ECO2_DIR)/stamps/guard
 
 # LAYOUT
 # The swaps on the routed base, fill placed again, then extraction and the endpoint table.
-$(ECO2_DIR)/stamps/layout: $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv $(ECO2_CHANGED) FORCE
+$(ECO2_DIR)/stamps/layout: $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv FORCE
 	$(call content_stamp,eco/eco2/eco2.tcl eco/eco2/endpoints.tcl scripts/cell_classes.tcl $(ECO2_SETTINGS) $(TIMER_SETTINGS) $(FLOW_COMMON) $(BACKEND_COMMON) \
-	  flow/rtl_instances.py $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv $(ECO2_CHANGED),$(PNR))
+	  flow/rtl_instances.py $(ECO2_DIR)/stamps/guard $(ECO2_DIR)/flavours.tsv,$(PNR))
 
 $(ECO2_FINAL).odb: $(ECO2_DIR)/stamps/layout | $(ECO2_DIR)/guard/guard.tsv
 	@mkdir -p $(ECO2_LAYOUT_DIR)
 	rm -f $@
 	$(ECO2_ENV) ECO_START=$(ECO2_BASE_DB) ECO_SPEF=$(ECO2_BASE_SPEF) ECO_SIGNOFF_SPEF=$(ECO2_BASE_SIGNOFF_SPEF) \
 	  ECO_FLAVOURS=$(ECO2_DIR)/flavours.tsv \
-	  ECO_GUARD=$(ECO2_DIR)/guard/guard.tsv ECO_STAGES=$(FLOW_DIR)/reports ECO_REPLACED=$(ECO2_CHANGED) \
+	  ECO_GUARD=$(ECO2_DIR)/guard/guard.tsv ECO_STAGES=$(FLOW_DIR)/reports \
 	  $(PNR) eco/eco2/eco2.tcl > $(ECO2_LAYOUT_DIR)/eco2.log 2>&1 || { tail -20 $(ECO2_LAYOUT_DIR)/eco2.log; rm -f $@; exit 1; }
 
 $(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).spef: $(ECO2_FINAL).odb
@@ -141,12 +126,21 @@ eco2-own-checks: $(ECO2_FINAL).gds
 	    --report $(ECO2_REPORTS)/slvt_share.txt || failed=1; \
 	  cat $(ECO2_REPORTS)/slvt_share.txt; \
 	  $(PYTHON) scripts/stage_margins.py --reports $(FLOW_DIR)/reports --final $(ECO2_LAYOUT_DIR)/reports/eco2_endpoints.tsv \
-	    $(if $(ECO2_CHANGED),--replaced $(ECO2_CHANGED)) --settings flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
+	    --settings flow/settings.tcl flow/backend.tcl $(FLOW_OVERLAY) \
 	    --report $(ECO2_REPORTS)/stage_margins.txt || failed=1; \
 	  $(PYTHON) scripts/rc_correlation.py --def $(ECO2_FINAL).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
 	    --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --openroad "$(OPENROAD) -exit -no_splash" \
 	    --pnr "$(PNR)" --work $(ECO2_DIR)/rc_correlation --report $(ECO2_REPORTS)/rc_correlation.txt || failed=1; \
 	  exit $$failed
+
+# The layer RC comparison alone, on the extraction that the check keeps in its work folder, as the
+# flow's rc-correlation-again makes it.
+.PHONY: eco2-rc-correlation-again
+eco2-rc-correlation-again:
+	$(PYTHON) scripts/rc_correlation.py --def $(ECO2_FINAL).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
+	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --openroad "$(OPENROAD) -exit -no_splash" \
+	  --pnr "$(PNR)" --work $(ECO2_DIR)/rc_correlation --report $(ECO2_REPORTS)/rc_correlation_again.txt \
+	  $(if $(wildcard $(ECO2_DIR)/rc_correlation/extracted_paths.tsv),--skip extract extracted) $(RC_JUDGE)
 
 # LEAKAGE
 # Standard-cell leakage from the power tool at SS and at TT, on the base layout and on the recovered
@@ -169,10 +163,4 @@ $(eval $(call leakage_rules,final,$(ECO2_FINAL).odb,$(ECO2_FINAL).spef))
 eco2-leakage: $(ECO2_DIR)/leakage/base/report.txt $(ECO2_DIR)/leakage/final/report.txt
 	head -20 $(ECO2_DIR)/leakage/base/report.txt
 	head -20 $(ECO2_DIR)/leakage/final/report.txt
-
-# CI
-# The level keeps its base's placement, so its constraints and taps are judged early on the base's
-# placed DEF.
-.PHONY: eco2-early
-eco2-early: $(FLOW_DIR)/8_scan_stitch.odb
-	$(SIGNOFF) run signoff/$(ECO2_LEVEL).toml --early $(FLOW_DIR)/8_scan_stitch.def --out build/signoff/$(ECO2_LEVEL)_early
+endif

@@ -168,6 +168,11 @@ proc number {value} {
   return {}
 }
 
+# Pins are looked up again each time, because a swapped cell's old pin objects go stale.
+proc cell_pins {name direction} {
+  return [get_pins -quiet -of_objects [sta::find_instance $name] -filter "direction == $direction"]
+}
+
 proc worst_arrival {pins} {
   set worst {}
   foreach pin $pins {
@@ -184,8 +189,8 @@ proc worst_arrival {pins} {
 # A swap costs about the cell's own delay times the ratio of the flavours' mean table delays.
 proc swap_cost {name master target} {
   set ratio [expr {[dict get $::mean_delay $target] / [dict get $::mean_delay $master] - 1.0}]
-  set out [worst_arrival [dict get $::output_pins $name]]
-  set in [worst_arrival [dict get $::input_pins $name]]
+  set out [worst_arrival [cell_pins $name output]]
+  set in [worst_arrival [cell_pins $name input]]
   if {$out ne {} && $in ne {} && $out > $in} {
     return [expr {($out - $in) * $ratio}]
   }
@@ -194,7 +199,7 @@ proc swap_cost {name master target} {
 
 proc output_slack {name} {
   set worst {}
-  foreach pin [dict get $::output_pins $name] {
+  foreach pin [cell_pins $name output] {
     set value [number [get_property $pin slack_max]]
     if {$value ne {} && ($worst eq {} || $value < $worst)} {
       set worst $value
@@ -207,8 +212,6 @@ proc output_slack {name} {
 set class_counts {}
 set candidates {}
 set db_names {}
-set output_pins {}
-set input_pins {}
 foreach inst [$block getInsts] {
   set kind [dict get $cell_kinds [$inst getName]]
   dict incr class_counts $kind
@@ -221,8 +224,6 @@ foreach inst [$block getInsts] {
   set cell [sta::db_inst_to_sta $inst]
   set name [get_full_name $cell]
   dict set db_names $name [$inst getName]
-  dict set output_pins $name [get_pins -quiet -of_objects $cell -filter "direction == output"]
-  dict set input_pins $name [get_pins -quiet -of_objects $cell -filter "direction == input"]
   lappend candidates [list $name $kind [[$inst getMaster] getName]]
 }
 set candidates [lsort -index 0 $candidates]
@@ -430,6 +431,15 @@ proc run_batch {moves} {
     }
     incr round
     set undone 0
+
+    # Path objects go stale once a cell is swapped back, so what each step needs is read first.
+    set failing {}
+    foreach entry $bad {
+      set end [lindex $entry 0]
+      set name [get_full_name [get_property $end endpoint]]
+      lappend failing [list $name [get_property $end slack] [broken_rule $entry] [path_instances $end]]
+    }
+
     if {$round > $::recovery_rounds} {
       foreach name $batch {
         if {[dict exists $::applied $name]} {
@@ -438,21 +448,20 @@ proc run_batch {moves} {
         }
       }
       puts "  round $round: whole batch undone ($undone cells)"
-      foreach entry [lrange $bad 0 4] {
-        set end [lindex $entry 0]
-        set name [get_full_name [get_property $end endpoint]]
-        puts "    [get_property $end slack] $name [expr {[dict exists $::floors $name] ? [dict get $::floors $name] : {none}}] base [expr {[dict exists $::base_setup $name] ? [dict get $::base_setup $name] : {none}}]"
+      foreach item [lrange $failing 0 4] {
+        lassign $item name slack
+        puts "    $slack $name [expr {[dict exists $::floors $name] ? [dict get $::floors $name] : {none}}] base [expr {[dict exists $::base_setup $name] ? [dict get $::base_setup $name] : {none}}]"
       }
       if {[llength [violations]] > 0} {
         error "violations remain with the batch undone"
       }
       break
     }
-    foreach entry $bad {
-      set end [lindex $entry 0]
-      foreach inst [path_instances $end] {
+    foreach item $failing {
+      lassign $item name slack rule instances
+      foreach inst $instances {
         if {[dict exists $::applied $inst] && $inst in $batch} {
-          undo_move $inst [broken_rule $entry]
+          undo_move $inst $rule
           incr undone
         }
       }
@@ -460,10 +469,15 @@ proc run_batch {moves} {
     # A swapped cell changes the load on the nets it reads, the clock leaves of flops included, so
     # where no swapped cell lies on a failing path its neighbours on the path's nets go next.
     if {$undone == 0} {
-      foreach entry $bad {
-        foreach inst [path_neighbours [lindex $entry 0]] {
+      set found {}
+      foreach entry $bad item $failing {
+        lappend found [list [lindex $item 2] [path_neighbours [lindex $entry 0]]]
+      }
+      foreach pair $found {
+        lassign $pair rule instances
+        foreach inst $instances {
           if {[dict exists $::applied $inst] && $inst in $batch} {
-            undo_move $inst [broken_rule $entry]
+            undo_move $inst $rule
             incr undone
           }
         }
@@ -471,10 +485,15 @@ proc run_batch {moves} {
     }
     # Then the cells of the endpoint's other paths and their neighbours.
     if {$undone == 0} {
-      foreach entry $bad {
-        foreach inst [cone_instances {*}$entry] {
+      set found {}
+      foreach entry $bad item $failing {
+        lappend found [list [lindex $item 2] [cone_instances {*}$entry]]
+      }
+      foreach pair $found {
+        lassign $pair rule instances
+        foreach inst $instances {
           if {[dict exists $::applied $inst] && $inst in $batch} {
-            undo_move $inst [broken_rule $entry]
+            undo_move $inst $rule
             incr undone
           }
         }
@@ -486,7 +505,7 @@ proc run_batch {moves} {
       foreach name $batch {
         if {[dict exists $::applied $name]} {
           set slew 0.0
-          foreach pin [dict get $::output_pins $name] {
+          foreach pin [cell_pins $name output] {
             set value [number [get_property $pin slew_max]]
             if {$value ne {}} {
               set slew [expr {max($slew, $value)}]

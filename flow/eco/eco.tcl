@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 

@@ -24,5 +24,6 @@ set input_delay_cell HB3xp67_ASAP7_75t_L
 set macro_hold_room 100.0       ;# ps at SS, about one HB1xp67 with its wire
 source [file join [file dirname [info script]] hold_repair.tcl]
 
-# Repair of the scan enable tree, which the functional constraints hold constant.
-source [file join [file dirname [info script]] scan_enable.tcl]
+# On the grade's first record run a BUFx2 of the scan enable tree drove eight loads at 0.42 ns at
+# sign-off, over the 0.32 ns limit, where the functional constraints had hidden it from repair.
+set scan_tree_repair 1

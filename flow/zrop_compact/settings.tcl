@@ -19,6 +19,9 @@ set west_pins_above_row 1
 # limit. The tree here starts at BUFx8.
 set clock_tree_cells {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 
+# REPAIR
+set scan_tree_repair 1
+
 # MARGINS
 # Set on this level's routed database before the recovery, which only reads them. With BUFx8 leaves
 # the clock tree stage lost up to 138.9 ps, within 1.1 ps of the block's margin, so this level's is

@@ -1,0 +1,2 @@
+# REPAIR
+set scan_tree_repair 1
