@@ -31,6 +31,10 @@ repair_electrical
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
+# Hold buffers on the long branches into macro pins can break the slew limit, so electrical repair
+# runs once more after them.
+repair_electrical
+
 # Cells that the repair left alone are locked, so that only new and resized ones move.
 set locked {}
 foreach inst [$block getInsts] {
