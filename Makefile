@@ -84,10 +84,12 @@ signoff-zrop_eco2:
 	  $(MAKE) --no-print-directory zrop_eco2-eco2-views zrop_eco2-eco2-views-check zrop_eco2-eco2-views-budgets || status=1; \
 	  exit $$status
 
+# The own checks of zrop_1100_eco2 run ahead of its sign-off, whose fault of the layer RC check reads the
+# extraction that they keep.
 signoff-zrop_1100_eco2:
 	status=0; \
-	  $(call signoff_run,$(ZROP_1100_CONFIG),zrop_1100_eco2) || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100_eco2-checks || status=1; \
+	  $(call signoff_run,$(ZROP_1100_CONFIG),zrop_1100_eco2) || status=1; \
 	  $(MAKE) --no-print-directory zrop_1100-eco2-views zrop_1100-eco2-views-check zrop_1100-eco2-views-budgets || status=1; \
 	  exit $$status
 

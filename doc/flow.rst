@@ -58,7 +58,11 @@ the LEF, netlist, Liberty and SPEF for SS, TT and FF and the SDC of each mode, a
 layout beside the final one. The SPEF view is extracted by OpenRCX from the routed DEF with the kit's rules and
 via resistance, as sign-off extracts the block, and the timing models are written from it. ``make
 flow-STAGE`` builds the chain up to that stage. The ECO reads the final parasitics, or the sign-off run's own
-where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them.
+where ``ECO_SPEF_SS`` and ``ECO_SPEF_FF`` name them. It repairs slew and capacitance (the scan trees included,
+as every stage does), then setup, and hold only where hold misses, since the router's hold repair also pads
+endpoints that meet hold narrowly, and on a routed database those buffers cost setup at the macro pins. A
+level that sets ``RECOVERY_BASE=eco`` takes the ECO layout as the base of its recovery, with its own views
+and stage margins (``reports/eco_stage_margins.txt``).
 
 A stage is redone when the content of its inputs changes, not their dates. Its stamp in ``build/flow/stamps``
 holds a hash of the stage script, the common files, the stage's own inputs, the stamp of the stage before and
@@ -442,6 +446,10 @@ and constraints, and the 1.1 GHz grade synthesizes its own at its period. The le
 ``zrop_1100`` that releases 1.1 and 1.2 signed off have left the build with their sign-off configurations, and
 run at commit a535dcc. The name ``zrop_1100`` now stands for the 1.1 GHz grade's flow before its recovery.
 
+The 1.1 GHz grade's routed database kept three slew misses on write data drivers of ``stage_evict``, which no
+stage after detailed routing repairs, so the grade runs the ECO round on it and recovers from that layout
+(``RECOVERY_BASE=eco``, run R28). The other two levels had no electrical miss on their routed databases.
+
 A level is made of four pieces, here those of the 1.1 GHz grade:
 
 - ``flow/zrop_1100/level.mk``, which the Makefile includes. ``make zrop_1100-TARGET`` runs the block's
@@ -538,7 +546,8 @@ Setting                                                  Block                 `
 ``port_strip``                                           16 um                 11.96 um
 ``west_pins_above_row``                                                        1, rasterizer pins above the row
 ``clock_tree_cells``                                     BUFx4, BUFx8, BUFx12  BUFx8, BUFx12
-``cts_setup_margin``                                     140 ps                150 ps
+``cts_setup_margin``                                     140 ps                160 ps
+``input_delay_cell``                                     HB2xp67               HB3xp67
 ``scan_tree_repair``                                     0                     1
 =======================================================  ====================  ================================
 

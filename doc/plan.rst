@@ -1396,20 +1396,35 @@ routed layout was 1.26% (7.9 mV) of the 3% allowed (run R24, sign-off's IR check
 
 The stage margins are set on this level's routed database before the recovery, and the recovery only reads
 them. Margins measured after it would return the margins given, because it holds each endpoint to its stage
-slacks less the margins.
+slacks less the margins. The first layout with ECO 3's netlist lost 150.6 ps from the clock tree stage at a
+bank data register (``u_rmw/r5_stored[69]``), 0.6 ps over the margin of 150 ps set on ECO 1's netlist, so the
+margin is now 160 ps (run R28).
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Margin (ps)
-     - Largest loss before the recovery, run R25 (ps)
+     - Largest loss before the recovery (ps), ECO 1's netlist, run R25
+     - First layout with ECO 3, run R28
+     - Layout with ECO 3 and the margin of 160 ps, run R28
    * - Placement
      - 180
      - 159.5
+     - 178.6
+     - 153.2
    * - Clock tree
-     - 150
-     - 138.9
+     - 160
+     - 138.9 (margin 150)
+     - 150.6 (margin 150)
+     - 91.3
    * - Global route
      - 70
      - 37.2
+     - 49.5
+     - 29.4
+
+The same first layout left the AXI read data inputs 1.4 ps short of their hold budget at FF in its timing
+models (``axi_rdata[14]``), as the 1.1 GHz grade's trial layouts did with the block's delay cell on each input's
+branch, so this level also takes the larger HB3xp67 there (section Speed grade zrop_1100, Power, thresholds and
+hold).

@@ -137,6 +137,7 @@ eco2-own-checks: $(ECO2_FINAL).gds
 # flow's rc-correlation-again makes it.
 .PHONY: eco2-rc-correlation-again
 eco2-rc-correlation-again:
+	@mkdir -p $(ECO2_REPORTS)
 	$(PYTHON) scripts/rc_correlation.py --def $(ECO2_FINAL).def --tech $(FLOW_TECH) --sdc $(FLOW_SDC) \
 	  --settings flow/settings.tcl $(if $(FLOW_OVERLAY),--overlay $(FLOW_OVERLAY)) --openroad "$(OPENROAD) -exit -no_splash" \
 	  --pnr "$(PNR)" --work $(ECO2_DIR)/rc_correlation --report $(ECO2_REPORTS)/rc_correlation_again.txt \

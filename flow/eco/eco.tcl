@@ -29,11 +29,15 @@ remove_fillers
 global_route -start_incremental
 repair_electrical
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
 
-# Hold buffers on the long branches into macro pins can break the slew limit, so electrical repair
-# runs once more after them.
-repair_electrical
+# Hold is repaired only where it misses. The router's hold repair also pads endpoints that meet hold
+# narrowly, and on the 1.1 GHz grade those buffers took 100 ps of setup from a macro write pin, more
+# than its global route margin (run R28). Hold buffers on the long branches into macro pins can also
+# break the slew limit, so electrical repair runs once more after them.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $eco_hold_margin} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+  repair_electrical
+}
 
 # Cells that the repair left alone are locked, so that only new and resized ones move.
 set locked {}

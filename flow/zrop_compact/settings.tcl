@@ -22,9 +22,14 @@ set clock_tree_cells {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 # REPAIR
 set scan_tree_repair 1
 
+# The timing models of the first layout with ECO 3 left the AXI read data inputs 1.4 ps short of their
+# hold budget at FF with the block's delay cell on each input's branch, as on the 1.1 GHz grade. The
+# next larger cell gives them room.
+set input_delay_cell HB3xp67_ASAP7_75t_L
+
 # MARGINS
 # Set on this level's routed database before the recovery, which only reads them. With BUFx8 leaves
-# the clock tree stage lost up to 138.9 ps, within 1.1 ps of the block's margin, so this level's is
-# 150 ps. Repair after the tree made the same changes with either. The placement and global route
-# margins are the block's, 20 and 33 ps above their losses.
-set cts_setup_margin 150.0
+# the clock tree stage lost up to 138.9 ps on the layout of ECO 1's function, and 150.6 ps on the first
+# layout with ECO 3, at a bank data register (run R28), so this level's margin is 160 ps. The placement
+# and global route margins are the block's.
+set cts_setup_margin 160.0
