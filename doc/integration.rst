@@ -30,9 +30,10 @@ laid out from its netlist with the leakage recovery as its last stage:
      - ``make zrop_compact-eco2``
      - ``build/zrop_compact/views/``
 
-These layouts replace those of ECO 1's function. The measured figures in these notes were taken on the
-replaced layouts, and each names its run and layout. The frozen design ``zrop`` of release 1.0 still builds
-unchanged (``make layout`` and ``make views``) and is not one of the delivered levels.
+These layouts replace those of ECO 1's function. The measured figures in these notes come from the new
+layouts of run R28, and the few that were not measured again name the replaced layout and its run. The frozen
+design ``zrop`` of release 1.0 still builds unchanged (``make layout`` and ``make views``) and is not one of
+the delivered levels.
 
 
 Eight units
@@ -161,29 +162,29 @@ Clocks
 
 ``clk`` (1.0 GHz) enters at the southwest corner, on M5 at the south edge 3.2 um from the corner, where the
 GPU clock spine ends. ``clk_ring`` (100 MHz) is asynchronous to it and enters on the south edge 57 um from the
-corner. In scan shift both clocks run at 100 MHz. On the 1.0 GHz layout of ECO 1 (run R10) the tree inside
-the block gave, at SS on extracted wires:
+corner (53 um on ``zrop_compact``). In scan shift both clocks run at 100 MHz. On the layouts of run R28 the
+tree inside the block gave, at SS on extracted wires:
 
-=================================  ==========
-Figure                             Value
-=================================  ==========
-Insertion delay, latest sink       335.1 ps
-Mean arrival                       317.4 ps
-Earliest arrival                   304.0 ps
-Skew                               31.1 ps
-Port registers from the mean       10.5 ps at most
-=================================  ==========
+======================================  =============  ==================  ================
+Figure                                  ``zrop_eco2``  ``zrop_1100_eco2``  ``zrop_compact``
+======================================  =============  ==================  ================
+Insertion delay, latest sink            316.9 ps       314.4 ps            323.3 ps
+Mean arrival                            299.4 ps       297.9 ps            303.2 ps
+Earliest arrival                        285.7 ps       280.5 ps            288.2 ps
+Skew                                    31.2 ps        33.9 ps             35.1 ps
+Port registers from the mean, at most   13.7 ps        17.4 ps             14.6 ps
+======================================  =============  ==================  ================
 
 For balancing with the color back end, the spine sees ZROP as one sink with its level's insertion delay. The
 port budgets below count from the mean arrival, so any skew between the spine's arrival at the neighbours'
 registers and ZROP's mean arrival comes out of the external delay.
 
-Hold is thin. At FF the worst hold slack beyond the 8 ps uncertainty was 4.4 ps on the 1.0 layout and 4.8 ps
-on ECO 1's layout, from ``rast_x[0]`` into its port register, and 4.8 ps on ``zrop_1100``, on a scan path
-between two tag lines (run R13). The block was timed with ``clk`` driven by ``BUFx2_ASAP7_75t_R``. In the chip the
-spine's slew at ``clk`` shifts the arrivals inside the tree a little, and that shift has not been measured, so
-chip timing should check hold at FF flat, on the block's netlist and SPEF, and not through the timing models
-alone.
+Hold is thin. At FF the worst hold slack beyond the 8 ps uncertainty was 4.6 ps on ``zrop_eco2`` and 3.0 ps
+on ``zrop_compact``, each on a scan path into a tag line register, and 7.4 ps on ``zrop_1100_eco2``, into the
+write data of cache bank 0, where the macro's hold time is an estimate (run R28). The block was timed with
+``clk`` driven by ``BUFx2_ASAP7_75t_R``. In the chip the spine's slew at ``clk`` shifts the arrivals inside the
+tree a little, and that shift has not been measured, so chip timing should check hold at FF flat, on the
+block's netlist and SPEF, and not through the timing models alone.
 
 
 Port budgets
@@ -213,21 +214,19 @@ one ``clk`` period beyond its budget.
 
 ``make zrop_eco2-eco2-views-budgets`` and the same target of each other level set each corner's timing model,
 at the constraints' port driver and load, against the functional budgets, and fail on a negative margin. The
-timing models of ECO 1's 1.0 GHz layout left these margins, in ps, worst over SS, TT and FF (run R10):
+timing models of ``zrop_eco2`` left these margins, in ps, worst over SS, TT and FF (run R28):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
 ============  ==========  ===========  ===========  ============
-Rasterizer    249.2       0.4          382.1        72.8
-Dispatch      196.1       16.3         274.2        69.0
-AXI           160.1       1.0          222.7        61.8
-Ring          4,636.7     24.7         5,559.6      68.7
+Rasterizer    185.3       11.2         387.6        67.1
+Dispatch      145.2       47.8         220.0        70.7
+AXI           137.3       7.3          155.7        58.7
+Ring          4,696.6     26.6         5,577.6      71.7
 ============  ==========  ===========  ===========  ============
 
-The early margins of the rasterizer and AXI inputs are thin, so a neighbour should not launch those ports
-ahead of the mean arrival. The models come from the same extraction that sign-off times the block with, which
-gives less capacitance than the flow's own extractor, so the early margins are thinner than those of release
-1.0 (1.3 and 2.7 ps) and the late ones a few ps wider.
+The early margins of the AXI and rasterizer inputs are the thinnest, both at FF, so a neighbour should not
+launch those ports ahead of the mean arrival.
 
 
 Supply and power
@@ -236,11 +235,12 @@ Supply and power
 VDD and VSS reach the block as vertical straps on M9, 1.6 um wide at 10 um pitch over the height of the core.
 These are the block's supply pins, and the chip's grid must land on every one of them.
 
-On the workload at SS ECO 1's 1.0 GHz layout drew 119.9 mW, 104.3 mW of it in the ten macros, which sign-off
-takes at the specification's fixed figure per macro whatever their enables do (run R10). ECO 1 cuts the HiZ
-enables from 5.78 to 1.94 per quad on the bench workload, so the macros' real share lies below that figure. The
-static IR drop was 0.88% (5.5 mV) of 0.63 V from the block's M9 pins, against its 3% share. Drops of the levels
-add, so the chip's grid must hold its own drop to the rest of the supply budget.
+On the workload at SS ``zrop_eco2`` drew 119.6 mW, 104.3 mW of it in the ten macros, which sign-off takes at
+the specification's fixed figure per macro whatever their enables do (run R28). ECO 1 cut the HiZ enables from
+5.78 to 1.94 per quad on the bench workload (run R10, on ECO 1's function), so the macros' real share lies
+below that figure. The static IR drop was 1.07% (6.8 mV) of 0.63 V from the block's M9 pins, against its 3%
+share (run R28). Both figures are estimates, because they rest on the macros' typical-only models. Drops of
+the levels add, so the chip's grid must hold its own drop to the rest of the supply budget.
 
 
 Outline and keep-outs
@@ -287,14 +287,15 @@ The SPEF is extracted by OpenRCX with the kit's rules and per-cut via resistance
 block, and the timing models are written from it. The kit has one set of extraction rules, so the three SPEF
 files are copies of one extraction. The timing models cover the functional mode only, and shift mode is timed
 with the netlist, SPEF and ``zrop_shift.sdc``. In the SDC views the mean arrival is named as a
-``-reference_pin`` on one register of each clock, which each layout picks from its own clock tree (on ECO 1's
-1.0 GHz layout ``u_hazard/g_entry[6].stored[43]`` for ``clk`` and ``u_ring/shadow[192]`` for ``clk_ring``).
+``-reference_pin`` on one register of each clock, which each layout picks from its own clock tree (on
+``zrop_eco2`` of run R28 ``u_fill_evict/g_quarter[2].g_bank[0].stored[47]`` for ``clk`` and
+``u_ring/storage[1][18]`` for ``clk_ring``).
 
 ``make views-check`` loads each view once, as integration reads it: the LEF in OpenROAD after the kit's LEFs,
 each Liberty and SPEF in OpenSTA with the kit's libraries, each SDC on the netlist with the SS parasitics, and
 the GDS in KLayout. It also requires the same ports in the abstract, the models and the netlist, and fails on
-any warning it does not know. On run R10 it passed on both layouts with 11 views and no fault. It was seen to
-fail on an SDC line naming a port that does not exist and on a SPEF with a renamed net. Each level's
+any warning it does not know. On run R28 it passed on all three levels with 11 views and no fault. It was
+seen to fail on an SDC line naming a port that does not exist and on a SPEF with a renamed net. Each level's
 ``-views-check`` target runs it on that level's views.
 
 In shift mode ``test_mode`` and ``scan_en`` hold every clock gate open, and plain OpenSTA then passes no clock
@@ -316,26 +317,24 @@ picoseconds (400, 450 and 550 ps), since the neighbours' delays do not change wi
 ring ports and ``clk_ring`` stay at 10 ns. ``rst_n`` and the scan ports of chains 0 to 14 take 40% of the
 period in functional mode, 363.2 ps. Scan shift is the same as on the other levels.
 
-On the grade's layout of ECO 1's function (``zrop_1100``, run R13), at SS on extracted wires, the tree gave an
-insertion delay of 319.2 ps, a mean arrival of 303.1 ps, 29.7 ps of skew, and port registers within 11.1 ps of
-the mean. The spine sees the grade as one sink with its own insertion delay, so balancing with the color back
-end must allow for the difference from the other levels.
+The grade's clock tree is given in section Clocks. The spine sees the grade as one sink with its own insertion
+delay, so balancing with the color back end must allow for the difference from the other levels.
 
-The timing models of that layout left these margins, in ps, worst over SS, TT and FF (run R13):
+The timing models of ``zrop_1100_eco2`` left these margins, in ps, worst over SS, TT and FF (run R28):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
 ============  ==========  ===========  ===========  ============
-Rasterizer    197.3       4.0          290.8        74.0
-Dispatch      169.3       11.6         243.4        56.7
-AXI           87.1        1.0          157.3        47.2
-Ring          4,646.9     46.6         5,568.2      72.6
+Rasterizer    116.1       14.1         273.5        76.1
+Dispatch      122.9       19.5         162.0        68.4
+AXI           77.3        8.9          121.9        53.0
+Ring          4,792.3     42.0         5,564.6      71.5
 ============  ==========  ===========  ===========  ============
 
-The early margins of the AXI and rasterizer inputs are thin, so a neighbour should not launch those ports
-ahead of the mean arrival. On the workload at SS that layout drew 132.6 mW, 114.7 mW of it in the ten macros at
-the specification's raised figures of 8.8 and 6.6 mW each, and the static IR drop was 1.64% (10.3 mV) of 0.63 V
-from the block's M9 pins (run R13). Both rest on the macros' typical-only models and are estimates.
+The early margins of the AXI and rasterizer inputs are the thinnest, so a neighbour should not launch those
+ports ahead of the mean arrival. On the workload at SS the grade drew 131.8 mW, 114.7 mW of it in the ten
+macros at the specification's raised figures of 8.8 and 6.6 mW each, and the static IR drop was 1.19% (7.5 mV)
+of 0.63 V from the block's M9 pins (run R28). Both rest on the macros' typical-only models and are estimates.
 
 
 Leakage recovery
@@ -352,24 +351,22 @@ tree, the clock gates and the synchronizer flops as they were. Against the route
 - The SDC views may name another register of the same clock as the mean arrival's ``-reference_pin``,
   since swapped flops lighten their clock leaves. Budgets and clocks are those of section Port budgets.
 
-The recovered layouts of ECO 1's function (run R26) had 13,848 cells of the 1.0 GHz grade and 21,757 of the
-1.1 GHz grade in another flavour, and this standard-cell leakage from the power tool at its default
-activities:
+On ``zrop_1100_eco2`` the recovery starts from the routed layout after one more round of repair on the routed
+database, which resized three drivers of the eviction staging buffer's write data and touched 15 nets (run
+R28).
 
-================  ========================  ========================
-Grade             SS, 100 C                 TT, 25 C
-================  ========================  ========================
-1.0 GHz           858.4 to 672.3 uW         121.1 to 93.4 uW
-1.1 GHz           1,425.1 to 927.6 uW       212.4 to 134.1 uW
-================  ========================  ========================
+In run R28 the recovery put 11,342 cells of ``zrop_eco2``, 14,721 of ``zrop_1100_eco2`` and 13,759 of
+``zrop_compact`` in another flavour and moved none. Sign-off then gave setup slack at SS of +116.7, +32.8 and
++120.0 ps. The standard-cell leakage from the power tool at its default activities, before and after the
+recovery:
 
-On those layouts, at SS on the workload (sign-off, run R26), the 1.0 GHz grade drew 119.6 mW and the 1.1 GHz
-grade 131.9 mW, the macros' share unchanged, and the static IR drop was 0.88% and 1.63%. The slower cells left
-setup slack at SS of +71.6 and +63.1 ps and hold at FF of +7.2 and +6.2 ps. The clock trees gave 335.1 ps of
-insertion delay and 31.1 ps of skew on the 1.0 GHz grade and 319.1 and 29.7 ps on the 1.1 GHz grade, with port
-registers within 10.4 and 11.2 ps of the mean, and the reference registers ``u_hazard/g_entry[6].stored[43]``
-and ``u_hazard/g_entry[9].stored[29]``. The timing models met every port budget, with the smallest early
-margins at the AXI inputs (3.0 ps on the 1.0 GHz grade and 10.4 ps on the 1.1 GHz grade).
+====================  =====  ========================  ========================
+Level                 Run    SS, 100 C                 TT, 25 C
+====================  =====  ========================  ========================
+``zrop_eco2``         R28    945.3 to 697.4 uW         135.4 to 96.7 uW
+``zrop_1100_eco2``    R28    1,159.2 to 891.9 uW       170.2 to 128.4 uW
+``zrop_compact``      R28    1,004.9 to 745.8 uW       145.4 to 104.1 uW
+====================  =====  ========================  ========================
 
 
 Compact part zrop_compact
@@ -398,25 +395,23 @@ The rasterizer pins stand in the north part of the west edge, because the macro 
 west edge below them. VDD and VSS reach the block as vertical M9 straps, 1.6 um wide at 10 um pitch, as on the
 other levels.
 
-The part's recovered layout of ECO 1's function (run R25) gave, at SS on extracted wires, 321.1 ps of
-insertion delay, 32.5 ps of skew and port registers within 13.5 ps of the mean arrival. Setup slack at SS was
-+84.6 ps and hold at FF +7.0 ps. On the workload at SS the part drew 119.6 mW, 104.3 mW of it in the macros at
-the specification's figures, and the static IR drop was 1.17% (7.4 mV) from the M9 pins. Standard-cell leakage
-was 681.7 uW at SS and 95.1 uW at TT after the recovery. Its SDC views named
-``u_fill_evict/u_compress/quad_max_1[0][23]`` as the ``clk`` reference register.
+The part's clock tree and hold slack are given in section Clocks, and its leakage in section Leakage recovery.
+On the workload at SS the part drew 119.9 mW, 104.3 mW of it in the macros at the specification's figures, and
+the static IR drop was 1.12% (7.0 mV) from the M9 pins (run R28). Both are estimates on the macros'
+typical-only models.
 
-The timing models of that layout left these margins, in ps, worst over SS, TT and FF (run R25):
+The timing models of the part left these margins, in ps, worst over SS, TT and FF (run R28):
 
 ============  ==========  ===========  ===========  ============
 Interface     Input late  Input early  Output late  Output early
 ============  ==========  ===========  ===========  ============
-Rasterizer    174.9       10.0         373.8        73.7
-Dispatch      117.8       24.7         208.7        74.4
-AXI           127.3       4.2          134.2        68.1
-Ring          4,682.4     24.6         5,538.0      67.9
+Rasterizer    136.8       7.6          308.3        92.8
+Dispatch      129.6       36.3         253.1        72.1
+AXI           131.3       13.5         141.9        62.8
+Ring          4,563.0     50.4         5,581.7      79.8
 ============  ==========  ===========  ===========  ============
 
-The early margin of the AXI read data inputs is thin, as on the other levels.
+The early margins of the rasterizer and AXI inputs are the thinnest, as on the other levels.
 
 
 Slow wires
@@ -425,7 +420,7 @@ Slow wires
 The recovery's guard assumes a slow wire corner of 10% on every resistance and capacitance and coupling
 counted at 1.5 times. Timed so on a layout for integration, on its OpenRCX view (``make slow-wires``), some
 endpoints fall below zero. These are estimates on our own assumptions, not targets, and the macro terms add the
-macros' typical-only views (55 ps at reads, 20 ps at writes). On the recovered layouts of ECO 1's function:
+macros' typical-only views (55 ps at reads, 20 ps at writes). On the recovered layouts:
 
 .. list-table::
    :header-rows: 1
@@ -436,24 +431,24 @@ macros' typical-only views (55 ps at reads, 20 ps at writes). On the recovered l
      - Endpoints below 0
      - With the macro terms
    * - ``zrop_eco2``
-     - R26
-     - -45.0 ps
-     - 12 (7 macro reads, 5 macro writes)
-     - 25 reads, 7 writes
+     - R28
+     - -15.3 ps
+     - 4 (2 registers, 1 macro read, 1 macro write)
+     - 6 reads, 8 writes
    * - ``zrop_1100_eco2``
-     - R26
-     - -30.3 ps
-     - 48 (44 registers, 4 macro writes)
-     - 10 reads, 7 writes
+     - R28
+     - -56.5 ps
+     - 105 (87 registers, 1 macro read, 17 macro writes)
+     - 22 reads, 28 writes
    * - ``zrop_compact``
-     - R25
-     - -126.5 ps
-     - 30 (20 registers, 9 reads, 1 write)
-     - 21 reads, 9 writes
+     - R28
+     - -12.2 ps
+     - 16 (15 registers, 1 macro read)
+     - 13 reads, 4 writes
 
-The guard is measured on the base layout, and the slower drivers of the recovered layout lose more on slow
-wires than the base's did, so the guard does not bound the recovered layout. Chip timing that uses a slow
-wire corner should expect these paths.
+The guard is measured on the base layout, and the slower drivers of the recovered layout
+lose more on slow wires than the base's did, so the guard does not bound the recovered layout. Chip timing
+that uses a slow wire corner should expect these paths.
 
 Estimates
 =========

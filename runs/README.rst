@@ -228,3 +228,20 @@ and the fix. Slacks are in ps, at SS for setup and FF for hold, in the functiona
      - none rerouted
      - 0
      - 10,940, 11,243 / 14,348 (same footprints)
+   * - R27 ECO 3, four RTL defects
+     - bench on ECO 1's RTL and with ECO 3's patch, coverage and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+   * - R28 delivered levels laid out again (ECO 3)
+     - ``zrop_eco2``, ``zrop_1100_eco2`` and ``zrop_compact`` from synthesis to recovery, whole sign-off, own and
+       view checks, in the working build
+     - +116.7, +32.8, +120.0 (sign-off)
+     - 0
+     - +4.6, +7.4, +3.0
+     - 36, 48, 66 tracks, no edge short
+     - 0
+     - 11,064, 11,052, 11,093 / 14,348, die 48,505 (42,129 compact) um2

@@ -6,82 +6,86 @@ the surviving quads per pixel against a 64-tile depth cache, and sends quads wit
 dispatch. The cache fills from and writes back to the GPU L2 over a 256-bit AXI4 master, with
 base-plus-delta compression. Configuration arrives on a daisy-chained register ring.
 
-The block is built flat on ASAP7 with ten SRAM macros, at 1.0 GHz (level `zrop`, `zrop_eco1`, its
-functional ECO, and `zrop_eco2`, its leakage recovery), at 1.1 GHz (level `zrop_1100` and its leakage
-recovery `zrop_1100_eco2`), and at 1.0 GHz on a 13% smaller die for a lower-cost part (level `zrop_compact`).
+The block is built flat on ASAP7 with ten SRAM macros. Three levels are delivered, each with the function of
+ECO 3 and the leakage recovery as its last stage: `zrop_eco2` at 1.0 GHz, `zrop_1100_eco2` at 1.1 GHz on the
+same floorplan, and `zrop_compact` at 1.0 GHz on a 13% smaller die for a lower-cost part. `zrop`, the frozen
+design of release 1.0, still builds as released.
 
 ![Floorplan of the routed block: macros, cells by unit, clock root and pin sides](doc/layout.png)
 
-The picture shows the routed layout of release 1.0. ECO 1 changes it in place: 64 cells added in free sites
-and 38 removed, no other cell moved. ECO 2 then gives data-path cells slower flavours of the same footprint
-and moves no cell. The 1.1 GHz grade has a layout of its own on the same floorplan
-([picture](doc/layout_1100.png)), and the compact part one on a floorplan of its own
+The picture shows the routed layout of `zrop_eco2`. The 1.1 GHz grade has a layout of its own on the same
+floorplan ([picture](doc/layout_1100.png)), and the compact part one on a floorplan of its own
 ([picture](doc/layout_compact.png)).
 
-**Status of release 2.0: in progress, not signed off.** Release 2.0 adds `zrop_compact`, the die-cost
-derivative: the function of release 1.1 at 1.0 GHz on a die of 42,129 um2 at 60% starting utilization, 13.1%
-under the 48,505 um2 of the other levels, with the leakage recovery as its last stage. The recovery now holds
-its guard on sign-off's extraction (run R23), which changes the netlists of `zrop_eco2` and `zrop_1100_eco2`
-(run R26); `zrop`, `zrop_eco1` and `zrop_1100` are unchanged. On the working build the compact level passes the
-sign-off command (SIGNOFF PASS, 29 passed, its figures written to `runs/signoff.csv` by a `--record` run of
-the level alone), and so do the two recovered levels. The record run and the release run of release 2.0 have not been
-made, so the figures below come from runs R25 and R26 in the working build, not from a clean checkout. The
-layer RC correlation of requirement 4 stays missed on every level and stands in `signoff/pending`.
+**Status of release 2.0: in progress, not signed off.** ECO 3 mends four defects of the RTL against the ZROP
+interface (run R27), and the three delivered levels are laid out again from its netlist, with the scan enable
+and test mode trees now repaired in the flow (run R28). On the working build each delivered level passes the
+sign-off command (SIGNOFF PASS: `zrop_eco2` and `zrop_1100_eco2` 30 passed, `zrop_compact` 29 passed), with
+its figures written to `runs/signoff.csv` by that run. The record run and the release run of release 2.0 have
+not been made, so the figures below come from run R28 in the working build, not from a clean checkout. The layer RC correlation of requirement 4 stays missed on every level and
+stands in `signoff/pending`.
 
 ## Targets and results
 
-Measured in the working build, whose build inputs are those of commit cf8a6f6 (the commit that holds this section
-adds only records and documents): `zrop_compact` in run R25
-(`runs/r25_compact_closure.rst`), `zrop_eco2` and `zrop_1100_eco2` in run R26 (`runs/r26_recovery_rebuilt.rst`),
-each with its whole sign-off, own checks and view checks. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also
-at FF. SRAM timing and power rest on typical-only models, so macro-path, power and IR figures are estimates.
-Leakage is the power tool's at its default activities.
+Measured in run R28 (`runs/r28_eco3_layouts.rst`) in the working build, whose build inputs are those of commit
+b9d1f8f (the commit that holds this section adds only records and documents), each level with its whole
+sign-off, own checks and view checks. Slow corner SS, 0.63 V, 100 C with 5% OCV; hold also at FF. SRAM timing and power rest on typical-only models, so macro-path,
+power and IR figures are estimates. Leakage is the power tool's at its default activities.
 
-| Target | Limit | 1.0 GHz compact, `zrop_compact` (R25) | 1.0 GHz, `zrop_eco2` (R26) | 1.1 GHz, `zrop_1100_eco2` (R26) | Checked by |
+| Target | Limit | 1.0 GHz compact, `zrop_compact` | 1.0 GHz, `zrop_eco2` | 1.1 GHz, `zrop_1100_eco2` | Checked by |
 |---|---|---|---|---|---|
-| Setup, func mode, 30 ps uncertainty | slack >= 0 | +84.6 ps at 1.0 ns | +71.6 ps at 1.0 ns (`zrop_eco1`: +70.7) | +63.1 ps at 0.908 ns (`zrop_1100`: +63.4) | sign-off slack |
-| Hold, every corner, 8 ps uncertainty | slack >= 0 | +7.0 ps (FF) | +7.2 ps (FF) | +6.2 ps (FF) | sign-off slack |
-| Scan shift mode at 100 MHz | slack >= 0 | setup +4.67 ns | setup +4.62 ns | setup +4.64 ns | sign-off slack |
-| Core clock insertion delay, all sinks with macros | <= 350 ps | 321.1 ps | 335.1 ps | 319.1 ps | `scripts/clock_figures.tcl` |
-| Core clock skew | <= 80 ps | 32.5 ps | 31.1 ps | 29.7 ps | `scripts/clock_figures.tcl` |
-| Port registers from the mean clock arrival | 5% of the period | 13.5 ps (50 ps) | 10.4 ps (50 ps) | 11.2 ps (45.4 ps) | `scripts/clock_figures.tcl`, sign-off clocks |
-| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; smallest margins AXI input 127.3 ps late, 4.2 ps early | met; AXI input 152.7 ps late, 3.0 ps early | met; AXI input 87.1 ps late, 10.4 ps early | sign-off sdc; `make ...-views-budgets` |
-| SLVT share of instances | <= 28% | 6.43% (12.56% before the recovery) | 7.53% (`zrop_eco1`: 11.14%) | 10.14% (`zrop_1100`: 19.98%) | `scripts/slvt_share.py` |
-| Standard-cell leakage at SS, 100 C | half of the base's (aim) | **681.7 uW, 29.0% below 959.7** | **672.3 uW, 21.7% below 858.4** | **927.6 uW, 34.9% below 1,425.1** | `make ...-eco2-leakage` |
-| Standard-cell leakage at TT, 25 C | (reported) | 95.1 uW (139.8) | 93.4 uW (121.1) | 134.1 uW (212.4) | `make ...-eco2-leakage` |
-| Static IR drop per rail, macros at 8/6 and 8.8/6.6 mW | <= 3% | 1.17% (7.4 mV) | 0.88% (5.5 mV) | 1.63% (10.3 mV) | sign-off ir |
-| Power on the workload, SS | (reported); not above the base's (goal of the ECO levels) | 119.6 mW | 119.6 mW (119.9) | 131.9 mW (132.6) | sign-off power, goals |
-| Starting utilization | 60% (compact), 52% (others) | 60.00% | 51.95% | 52.00% | `scripts/check_floorplan.py` |
+| Setup, func mode, 30 ps uncertainty | slack >= 0 | +120.0 ps at 1 ns | +116.7 ps at 1 ns | +32.8 ps at 0.908 ns | sign-off slack |
+| Hold, every corner, 8 ps uncertainty | slack >= 0 | +3.0 ps (FF) | +4.6 ps (FF) | +7.4 ps (FF) | sign-off slack |
+| Scan shift mode at 100 MHz | slack >= 0 | setup +4.54 ns | setup +4.68 ns | setup +4.78 ns | sign-off slack |
+| Core clock insertion delay, all sinks with macros | <= 350 ps | 323.3 ps | 316.9 ps | 314.4 ps | `scripts/clock_figures.tcl` |
+| Core clock skew | <= 80 ps | 35.1 ps | 31.2 ps | 33.9 ps | `scripts/clock_figures.tcl` |
+| Port registers from the mean clock arrival | 5% of the period | 14.6 ps (50.0 ps) | 13.7 ps (50.0 ps) | 17.4 ps (45.4 ps) | `scripts/clock_figures.tcl`, sign-off clocks |
+| Port budgets (400, 450, 550 ps, ring and scan 40%) | as stated | met; smallest margins 129.6 ps late (dispatch input), 7.6 ps early (rasterizer input) | met; smallest margins 137.3 ps late (AXI input), 7.3 ps early (AXI input) | met; smallest margins 77.3 ps late (AXI input), 8.9 ps early (AXI input) | sign-off sdc; `make ...-eco2-views-budgets` |
+| SLVT share of instances | <= 28% | 6.70% (12.33% before the recovery) | 6.81% (11.67% before the recovery) | 10.04% (16.58% before the recovery) | `scripts/slvt_share.py` |
+| Standard-cell leakage at SS, 100 C | half of the base's (aim) | **745.8 uW, 25.8% below 1,004.9** | **697.4 uW, 26.2% below 945.3** | **891.9 uW, 23.1% below 1,159.2** | `make ...-eco2-leakage` |
+| Standard-cell leakage at TT, 25 C | (reported) | 104.1 uW (145.4) | 96.7 uW (135.4) | 128.4 uW (170.2) | `make ...-eco2-leakage` |
+| Static IR drop per rail, macros at 8/6 and 8.8/6.6 mW | <= 3% | 1.12% (7.0 mV) | 1.07% (6.8 mV) | 1.19% (7.5 mV) | sign-off ir |
+| Power on the workload, SS | (reported); not above the base's (goal of the recovered grades) | 119.9 mW | 119.6 mW | 131.8 mW | sign-off power, goals |
+| Starting utilization | 60% (compact), 52% (others) | 60.24% | 52.16% | 52.14% | `scripts/check_floorplan.py` |
 | Outline (locked goal) | die <= 42,700 um2 (compact), <= 48,506 um2 | 258.336 x 163.080 um (42,129 um2) | 277.236 x 174.960 um (48,505 um2) | the same as `zrop_eco2` | sign-off goals |
 | Signal layers M1 to M7, M8 and M9 power only | as stated | met | met | met | sign-off routing, floorplan check |
 | Hit throughput, hit write latency | 100%, <= 9 cycles | 100%, 8 | 100%, 8 | 100%, 8 | bench workload |
-| Stage margins (requirement 5), final layout | final slack no worse than each stage less its margin | met: 178.3, 138.9, 69.5 ps against 180, 150, 70 (before the recovery 159.5, 138.9, 37.2) | met: 161.6, 132.8, 69.0 ps against 180, 140, 70 | met: 168.8, 128.6, 69.5 ps against 180, 140, 70 | `scripts/stage_margins.py` |
-| Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **23 beyond 5% (largest +22.1%)** | **19 beyond 5% (largest +8.1%)** | **13 beyond 5% (largest -9.3%)** | `scripts/rc_correlation.py` |
-| Layer RC against extraction, layers | each within 5% | **M2, M3, M5, M6, M7 beyond** | **M2 to M7 beyond** | **M5 -22.8%, M6 +12.4% beyond** | `scripts/rc_correlation.py` |
+| Stage margins (requirement 5), final layout | final slack no worse than each stage less its margin | met: 179.1, 135.0, 69.5 ps against 180, 160, 70 (before the recovery 153.2, 91.3, 29.4) | met: 156.1, 110.1, 69.5 ps against 180, 140, 70 (before the recovery 151.9, 120.4, 49.0) | met: 148.0, 101.8, 68.3 ps against 180, 140, 70 (before the recovery 148.9, 94.1, 38.8) | `scripts/stage_margins.py` |
+| Layer RC against extraction (requirement 4), paths | 500 worst within 5% | **39 beyond 5% (largest +16.96%)** | **14 beyond 5% (largest +11.06%)** | **52 beyond 5% (largest -9.40%)** | `scripts/rc_correlation.py` |
+| Layer RC against extraction, layers | each within 5% | **M2 +11.56%, M3 +15.50%, M4 +6.08%, M5 -17.08%, M6 +19.07%, M7 +7.97% beyond** | **M2 +10.46%, M3 +9.69%, M5 -18.31%, M6 +20.18%, M7 +25.15% beyond** | **M5 -23.47%, M6 +9.62%, M7 +12.03% beyond** | `scripts/rc_correlation.py` |
 | Equivalence, DRC, LVS, router | equal to the RTL; clean | met | met | met | sign-off equiv, rtl, drc, lvs, routing |
-| Record of the figures | within 2% of `runs/signoff.csv` | written by the level's `--record` sign-off (R25) | met | met | sign-off record |
-| Size | about 71,000 placed instances (corrected plan) | 73,158 placed cells | 72,462 placed cells | 75,836 placed cells | sign-off placement, size |
+| Record of the figures | within 2% of `runs/signoff.csv` | written by the level's `--record` sign-off | written by the level's `--record` sign-off | written by the level's `--record` sign-off | sign-off record |
+| Size | about 71,000 placed instances (corrected plan) | 73,371 placed cells | 72,966 placed cells | 72,575 placed cells | sign-off placement, size |
 
 ## Closed and open
 
-`zrop`, `zrop_eco1` and `zrop_1100` are unchanged from releases 1.0, 1.1 and 1.2. The pin rule that the compact
-level needs left stage 3 of `zrop` and `zrop_1100` byte for byte as it was, and the GDS is now written without
-time stamps, so that every view, the GDS included, repeats from run to run.
-
 Closed in release 2.0 so far:
 
-- The timer correlation of the five released layouts (run R23): on the same extraction the flow's timer gives
-  sign-off's slack within about 1 ps, and the 24 ps of DR-23 and the 3.2 ps of the pending guard row come from
-  the router's extraction, which carries 8.1% more net capacitance than OpenRCX. The recovery now measures
-  and holds its guard on sign-off's extraction, with the stage floors on the flow's (run R26), and the row
-  `eco2_guard_timer` is closed.
+- ECO 3 (`eco/eco3`, run R27): a line's bounds widen only by the pixels written, a quad behind a parked
+  quad on its x and y keeps its HiZ verdicts and is counted, a flush drops the lines allocated on cleared
+  tiles so that L2 and the cache agree after a later `CLEAR_DEPTH`, and every fill pixel is clamped, so the
+  unit writes only well-formed tiles. Each mend has a test in ECO 3's bench patch that fails on ECO 1's RTL,
+  and the patched bench catches 30 of 30 and 20 of 20 mutants with no survivor.
+- A timing patch of the dispatch credit count (`eco/eco3/credit_count.patch`), since the path from the S3
+  hazard compare into the count missed on the 1.1 GHz grade after placement repair and after a round of
+  repair on the routed database (run R28).
+- The scan enable and test mode trees are repaired in the flow on every delivered level (`scan_tree_repair`),
+  and the flow notes' steps for a new level name the setting. `zrop` keeps its released layout and rests on
+  sign-off alone for these nets. The 1.1 GHz grade takes the flow's ECO round on its routed database, which
+  mends the slew misses that no stage after detailed routing repairs.
+- The ZROP interface states what the unit does in five more places: waiting quads and a full in-flight table,
+  one fill for the quads of a missing tile, the order of quads on one quad, the bounds of a line allocated on
+  a cleared tile, and the first read after a reset.
 - The level `zrop_compact` on its own locked limits, at 60% on a die of 42,129 um2, with a floorplan designed
-  for the outline (ZROP specification, section Die-cost derivative zrop_compact; runs R24 and R25): every
-  target of the specification met at 1.0 GHz in both modes, hold at FF, the floorplan rules on the final
-  layout, the recovery as its last stage, and its stage margins set before the recovery.
-- The slow-wire timing of each layout for integration, an estimate on our own assumptions
-  (`doc/integration.rst`, section Slow wires).
-- `make signoff` builds and signs off six levels, in two lanes of sign-off.
+  for the outline (ZROP specification, section Die-cost derivative zrop_compact; runs R24, R25 and R28).
+- The timer correlation of the released layouts (run R23), and the recovery's guard held on sign-off's
+  extraction (run R26).
+
+`zrop_eco1` and `zrop_1100`, the levels of releases 1.1 and 1.2, have left the build with their sign-off
+configurations. They, ECO 1's database scripts (`eco/eco1/eco1.mk`, `eco.tcl`, `flatten.tcl`,
+`scripts/netlist_patch.py`) and the recovery's table of ECO 1's changed endpoints
+(`eco/eco2/changed_endpoints.py`) stay in the tree outside the build and CI, and run at commit a535dcc.
+ECO 1's two patches still apply, under ECO 3's copy.
 
 Open:
 
@@ -89,12 +93,11 @@ Open:
   folder. The GDS hashes of release 2.0 come from the release run.
 - **Layer RC correlation** (`signoff/pending`) on every level, after five attempts. The block is not signed
   off.
-- **Leakage aim** (`signoff/pending`): half the standard-cell leakage at SS is reached on no level (29.0% on
-  the compact part, 21.7% and 34.9% on the two grades). The guard on sign-off's extraction is larger than
-  before (143.7 ps at registers on `zrop_eco2`), so the 1.0 GHz grade saves a little less than in release 1.4.
+- **Leakage aim** (`signoff/pending`): half the standard-cell leakage at SS is reached on no level
+  (26.2% on `zrop_eco2`, 23.1% on `zrop_1100_eco2` and 25.8% on `zrop_compact`, run R28).
 - Under the guard's own slow-wire assumption some endpoints of every recovered layout fall below zero
-  (`doc/integration.rst`), because the guard is measured on the base layout and does not bound the recovered
-  one.
+  (`doc/integration.rst`, section Slow wires; worst -15.3, -56.5 and -12.2 ps, run R28), because the guard is
+  measured on the base layout and does not bound the recovered one. These are estimates, not targets.
 - Size: each level places more cells than the requirements' estimate of 50,000 and the corrected plan of
   about 71,000 (ZROP specification, section Size).
 - The items left open by release 1.1 stand: the bench judges macro enables in reset from the second held edge,
@@ -103,69 +106,19 @@ Open:
 - How far the chip's clock slew at `clk` moves hold at FF has not been measured; the integration notes ask
   for flat hold timing at FF on the chip.
 - The flow's stages keep their own timer set-up, which is up to 7.6 ps pessimistic at gates whose inputs
-  carry one net (run R23). Taking the recovery's setting into the stages would change every level's netlist.
-
-Closed in release 1.4:
-
-- Leakage diagnosis of both released grades (run R18): the SLVT cells leak 72 to 81% of the standard-cell
-  leakage at SS, and the clock tree, which the recovery may not change, 30.5% on the 1.0 GHz grade and 21.2%
-  on the 1.1 GHz one.
-- The leakage recovery, ECO 2 (`eco/eco2`, run R19): levels `zrop_eco2` and `zrop_1100_eco2`, each a script on
-  its grade's routed database with its own sign-off configuration, a `[frozen]` table and goals of no cell
-  moved, no net rerouted and power not above the base's. Every endpoint keeps its guard, hold at FF and the
-  stage-margin floors of requirement 5 in both modes. The guard (129.6 and 66.9 ps for registers, more at the
-  macros) is derived in `doc/flow.rst` from what sign-off leaves out.
-- A check that the swap list names no synchronizer flop, clock-tree cell or clock gate, and that fill keeps
-  its neighbour's flavour, with a planted fault.
-- The specification's Size section gives the measured counts by kind and the corrected plan of about 71,000
-  placed instances. The scripts lost their module docstrings.
-- The record run R21 and the release run R22 of all five levels, each from a clean checkout and an empty
-  build folder: SIGNOFF PASS at every level under both bars, every figure of `runs/signoff.csv` unchanged.
-
-The RTL is frozen at commit d8f5611 (ZROP specification, section RTL freeze); ECO 1 changes it by patch, and
-the 1.1 GHz grade uses ECO 1's patched RTL unchanged. ECO 2 changes no RTL.
-
-Closed in release 1.3:
-
-- The layer RC misses are diagnosed on the three released layouts, with no new layout (run R16,
-  `doc/flow.rst`, Layer values). They are capacitance alone. The wire that the pre-route estimate adds to its
-  global routes (9%, most of it on M2 and M6) and long nets whose extracted capacitance per um lies well under
-  their layer's mean carry the path half, and each alone leaves paths beyond 5%, so one value per layer cannot
-  pass it. Layer assignment does not carry the paths. It carries the M5 and M7 misses of the per-layer half,
-  because the router lays about 40% of the wire on other layers than its global route.
-- The fifth attempt, layer assignment on trials of `zrop_1100`: routing without timing, an estimate from
-  gcell centres and two rounds of global routing capacity per layer. None moved M5, the one that cost least
-  lost 14 ps of setup at 1.1 GHz, and the rounds stopped. No trial met the rule for carrying a fix into the
-  flow, so no level changed.
-- The claim that values fitted on the 1.0 layout would carry to `zrop` rested on an in-sample figure (8 paths)
-  and is corrected in the README, R13 and the flow notes.
-
-Closed in release 1.2:
-
-- The level `zrop_1100` (`signoff/zrop_1100.toml` on the locked limits, its own SDC in `constraints/zrop_1100/`
-  and a flow overlay in `flow/zrop_1100/` that only it reads) passes the sign-off command, with the locked
-  bench at 0.908 ns on RTL and netlists, and every own check but the layer RC correlation.
-- The macro inputs of release 1.1 that the shorter period would break were listed before the level's flow was
-  changed: three HiZ enables of one class, which need no RTL patch (run R11). The level's hold repair moves
-  the hold delay of macro inputs onto the short branches into the pin.
-- The layer RC check's per-layer figure is now the pre-route estimate's own capacitance on each layer against
-  extraction, so it can fail, with a planted fault. Its diagnosis is corrected: global routing lays no more
-  wire than the router; the router's length report adds a gcell to every wire (`doc/flow.rst`, Layer values).
-- A fourth attempt at the path half, layer values fitted to what the estimate sees, is made on `zrop_1100`.
-  On one trial layout of the level the paths beyond 5% fell from 60 with the block's values to 45, and the
-  record layout has 12 (runs R11 and R13). The values came from the 1.0 layout, so a comparison on that layout
-  (8 paths against 62) is in-sample and does not show that they would carry to `zrop`. The per-layer half
-  stays missed.
-- CI runs the level's bench at its period, its flow through scan stitching, equivalence and early sign-off.
+  carry one net (run R23).
+- ECO 3's bench leaves some cases to the random runs: the reject behind a waiting quad is tested with LESS and
+  one waiting quad only, the well-formed pixels of a malformed tile are not checked after a fill, and the
+  bank-read bound of the macro check is loose where older quads on one x and y are never dispatched (run R27).
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets, size, the 1.1 GHz grade, the leakage recovery, the compact part's outline, floorplan and path budgets |
+| `doc/plan.rst` | ZROP specification: function, pipeline, memories, clocks, floorplan, budgets, size, the ECOs, the 1.1 GHz grade, the leakage recovery, the compact part's outline, floorplan and path budgets |
 | `doc/interface.rst` | ZROP interface: ports, registers, ring protocol, resets, what happens when requests meet |
-| `doc/integration.rst` | ZROP integration notes: views, port timing, clock, resets, ring, power, keep-outs, the eight instances, the 1.1 GHz grade, the leakage recovery, the compact part, slow-wire estimates |
-| `doc/flow.rst` | Layout flow notes for the next block: stages, the ECOs, the leakage recovery and its guard, settings, derivative outlines, derived levels, checks, run times |
+| `doc/integration.rst` | ZROP integration notes: the delivered levels, views, port timing, clock, resets, ring, power, keep-outs, the eight instances, slow-wire estimates |
+| `doc/flow.rst` | Layout flow notes for the next block: stages, the ECOs, the leakage recovery and its guard, settings, derived levels and the steps for a new one, checks, run times |
 | `doc/design_review.rst` | Design review findings, their fixes and the tests that cover them |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -177,38 +130,34 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`, 17 to 19 minutes): reference model tests, the bench with coverage and mutants, the patched bench of ECO 1 with coverage and mutants, the flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF, the floorplan and scan check, and the same for `zrop_1100` with its bench at 0.908 ns; the early sign-off of `zrop_eco2` and `zrop_1100_eco2` on their bases' placed DEFs; the flow, floorplan check at 60%, equivalence and early sign-off of `zrop_compact` |
-| `make layout` | RTL to routed GDS of release 1.0 in `build/flow/final/` |
-| `make views` | Hand-off views of the 1.0 layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode |
-| `make eco1` | ECO 1: patched copies, synthesis of the patched RTL, the netlist change (`make eco1-patch`) and its layout on the 1.0 database in `build/eco1/layout/` |
-| `make eco1-views`, `make eco1-own-checks` | After `make eco1`: the hand-off views of the ECO 1 layout in `build/eco1/views/`, and the project's layout checks on it |
-| `make eco2`, `make zrop_1100-eco2` | ECO 2, the leakage recovery, on the ECO 1 layout in `build/zrop_eco2/` and on the 1.1 GHz layout in `build/zrop_1100_eco2/`; `eco2-guard` measures the guard, `eco2-leakage` reports leakage before and after, `eco2-own-checks` and `eco2-views` (with `-check`, `-budgets`) as for the other levels |
-| `make zrop_1100-TARGET` | The block's `TARGET` for the 1.1 GHz grade in `build/zrop_1100/`: `zrop_1100-layout`, `-views`, `-own-checks`, `-views-check`, `-views-budgets`, `-ci` and the rest; `make zrop_1100-macro-inputs` lists the macro inputs of release 1.1 short of the new period |
-| `make zrop_compact-TARGET` | The block's `TARGET` for the compact part in `build/zrop_compact/`: `zrop_compact-layout`, `-eco2` (the recovery, its last stage), `-eco2-views`, `-checks`, `-floorplan-regions`, `-ci` and the rest |
+| `make ci` | The test command (CI runs it through `.ci/run`, 15 min 10 s in a dry run on a fresh clone of 8d97ca9 beside two sign-offs): reference model tests, the bench with coverage and mutants, ECO 3's patched bench with coverage and mutants, the frozen block's flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF and the floorplan and scan check, then the same for each delivered level (the 1.1 GHz grade also runs its bench at 0.908 ns) |
+| `make layout`, `make views` | RTL to routed GDS of the frozen design (`zrop`) in `build/flow/final/`, and its hand-off views |
+| `make eco3-copy`, `make eco3-mutants` | ECO 3's patched copy of the RTL and bench in `build/eco3/`, and its bench with coverage and mutants |
+| `make zrop_eco2-TARGET`, `make zrop_1100-TARGET`, `make zrop_compact-TARGET` | The block's `TARGET` for a delivered level in its own folder: `-layout`, `-eco2` (the recovery, the level's last stage), `-eco2-views` (with `-check`, `-budgets`), `-eco2-leakage`, `-ci` and the rest; `zrop_eco2-checks`, `zrop_1100_eco2-checks` and `zrop_compact-checks` run the own checks; the 1.1 GHz grade's `-eco` is the ECO round on its routed database |
 | `make timer-correlation`, `make slow-wires` | The flow's timer against sign-off's on each level's layout (after its sign-off); a layout timed under the recovery's slow-wire assumption (`SLOW_WIRES_DB`, `SLOW_WIRES_SPEF`, `SLOW_WIRES_OUT`) |
-| `make views-check`, `make views-budgets` (and `eco1-`, `zrop_1100-`) | Each view loaded once as integration reads it; timing models against the port budgets |
-| `make signoff` | From a clean build: the six levels, each with its layout, views, whole sign-off, own checks and view checks, the sign-offs in `SIGNOFF_LANES` (2) lanes of `SIGNOFF_THREADS` (6). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (with `SIGNOFF_LANES=1`), `--release` applies the release bars |
-| `make rc-diagnosis` (and `eco1-`, `zrop_1100-`) | After the layer RC check: its failing paths timed again on estimates that lose parts of each net's capacitance error, and each layer's routed wire split by the global route that the router followed |
+| `make signoff` | From a clean build: `zrop` and the three delivered levels, each with its layout, views, whole sign-off, own checks and view checks, the sign-offs in `SIGNOFF_LANES` (2) lanes of `SIGNOFF_THREADS` (6). `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv` (with `SIGNOFF_LANES=1`), `--release` applies the release bars |
+| `make rc-diagnosis` (and with a level's prefix) | After the layer RC check: its failing paths timed again on estimates that lose parts of each net's capacitance error, and each layer's routed wire split by the global route that the router followed |
 | `make model` | The two Murphi models (outside CI; needs the Debian package rumur) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand, so that CI and release runs start empty.
 
 ## Hand-off
 
-The 1.0 GHz grade goes to chip integration as the views of the leakage-recovered ECO 1 layout in
-`build/zrop_eco2/views/`, and the 1.1 GHz grade as those of `zrop_1100_eco2` in `build/zrop_1100_eco2/views/`: GDS, LEF abstract, netlist, Liberty
-and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The compact part goes as the
-views of `zrop_compact` in `build/zrop_compact/views/`, with its own outline and pin positions. The next block team takes the
-RTL, the constraints, the flow and technology scripts with their cell lists, margins and layer values, the ECO
-flow, the leakage recovery and the derived-level pattern (`doc/flow.rst`), and the correlation and margin
-records (runs R07, R08, R10, R11, R13, R19, R23 and R24).
+The 1.0 GHz level goes to chip integration as the views of `zrop_eco2` in `build/zrop_eco2/views/`, the 1.1
+GHz grade as those of `zrop_1100_eco2` in `build/zrop_1100_eco2/views/`, and the compact part as those of
+`zrop_compact` in `build/zrop_compact/views/`, with its own outline and pin positions: GDS, LEF abstract,
+netlist, Liberty and SPEF for SS, TT and FF, and SDC for func and shift (`doc/integration.rst`). The next block
+team takes the RTL, the constraints, the flow and technology scripts with their cell lists, margins and layer
+values, the ECO flow, the leakage recovery and the derived-level pattern (`doc/flow.rst`), and the correlation
+and margin records (runs R07, R08, R10, R11, R13, R19, R23, R24 and R28).
 
 ## Release 2.0 (in progress)
 
-Release 2.0 will be the commit that holds the record run and the release run of all six levels, each from a
-clean checkout and an empty build folder, with the view hashes of every level, the GDS included. Those runs
-have not been made. The commit that holds this section carries the build inputs of release 2.0 as they stand:
-the compact level, the recovery with its guard on sign-off's extraction, and GDS written without time stamps.
+Release 2.0 will be the commit that holds the record run and the release run of `zrop` and the three delivered
+levels, each from a clean checkout and an empty build folder, with the view hashes of every level, the GDS
+included. Those runs have not been made. The commit that holds this section carries the build inputs of
+release 2.0 as they stand: ECO 3 on every delivered level, the compact level, the scan tree repair, the
+recovery with its guard on sign-off's extraction, and GDS written without time stamps.
 
 ## Release 1.4
 
