@@ -578,7 +578,8 @@ Dry runs of CI on fresh clones, with an empty home and build folder, passed in 8
 11 min 52 s beside a sign-off run (commit b7e0802), and in 13 min 43 s beside the record run R20 with the
 early runs of the leakage-recovery levels (commit 318686f). With ``zrop_compact-ci`` a dry run passed in
 16 min 32 s beside a sign-off run (commit cf8a6f6) and in 18 min 53 s on commit 42c7e48. CI as listed above,
-with ``zrop_eco2-ci`` in place of the early runs of the recovery levels, has not been timed.
+with ECO 3's mutants and the flow steps of each delivered level, passed in 15 min 10 s beside two sign-offs
+(commit 8d97ca9) and in 12 min 25 s alone (commit 543629d).
 
 The stages check as they go. A constraint that matches nothing, an unconstrained endpoint, a macro that is not
 fixed or stands outside the core or in a wrong orientation, an unconnected supply, a port without a pin and a

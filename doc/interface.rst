@@ -411,9 +411,9 @@ code of its largest.
 - A rejected quad is counted in ``QUADS_REJECTED`` and not dispatched. Every covered pixel of it would have
   failed.
 - A trivially accepted quad is counted in ``QUADS_TRIVIAL``. With ``CONTROL.write`` 0 it is dispatched with its
-  full coverage, and it skips the cache unless an older quad on the same x and y is still waiting for its
-  line. With ``CONTROL.write`` 1 it still gets the per-pixel test, because its tile's bounds may not yet include
-  the depths of older quads in flight.
+  full coverage, and it skips the cache unless an older quad on the same x and y is parked (waiting for its
+  line, or behind such a quad). With ``CONTROL.write`` 1 it still gets the per-pixel test, because its tile's
+  bounds may not yet include the depths of older quads in flight.
 - With ``CONTROL.hiz_enable`` 0 no quad gets a verdict.
 
 Verdicts never change the result defined in section Depth test. They change only the counters, the L2 traffic

@@ -22,8 +22,8 @@ interface (run R27), and the three delivered levels are laid out again from its 
 and test mode trees now repaired in the flow (run R28). On the working build each delivered level passes the
 sign-off command (SIGNOFF PASS: `zrop_eco2` and `zrop_1100_eco2` 30 passed, `zrop_compact` 29 passed), with
 its figures written to `runs/signoff.csv` by that run. The record run and the release run of release 2.0 have
-not been made, so the figures below come from run R28 in the working build, not from a clean checkout. The layer RC correlation of requirement 4 stays missed on every level and
-stands in `signoff/pending`.
+not been made, so the figures below come from run R28 in the working build, not from a clean checkout. The
+layer RC correlation of requirement 4 stays missed on every level and stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -104,7 +104,8 @@ Open:
   RTL assertions can fire in the first cycle of a two-state run from a random start, and the earliest
   rasterizer and AXI inputs keep only a few ps of their hold budget in the timing models at FF (estimates).
 - How far the chip's clock slew at `clk` moves hold at FF has not been measured; the integration notes ask
-  for flat hold timing at FF on the chip.
+  for flat hold timing at FF on the chip. Hold at FF on the new layouts is +4.6 ps on `zrop_eco2` and +3.0 ps
+  on `zrop_compact`, against +7.2 and +7.0 ps before (run R28).
 - The flow's stages keep their own timer set-up, which is up to 7.6 ps pessimistic at gates whose inputs
   carry one net (run R23).
 - ECO 3's bench leaves some cases to the random runs: the reject behind a waiting quad is tested with LESS and
@@ -130,7 +131,7 @@ equivalence run on the tools named in `tools/README.rst`, which also says which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`, 15 min 10 s in a dry run on a fresh clone of 8d97ca9 beside two sign-offs): reference model tests, the bench with coverage and mutants, ECO 3's patched bench with coverage and mutants, the frozen block's flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF and the floorplan and scan check, then the same for each delivered level (the 1.1 GHz grade also runs its bench at 0.908 ns) |
+| `make ci` | The test command (CI runs it through `.ci/run`, 12 min 25 s in a dry run on a fresh clone of 543629d): reference model tests, the bench with coverage and mutants, ECO 3's patched bench with coverage and mutants, the frozen block's flow through global placement and scan stitching, equivalence of that netlist with the RTL, the early sign-off of the placed DEF and the floorplan and scan check, then the same for each delivered level (the 1.1 GHz grade also runs its bench at 0.908 ns) |
 | `make layout`, `make views` | RTL to routed GDS of the frozen design (`zrop`) in `build/flow/final/`, and its hand-off views |
 | `make eco3-copy`, `make eco3-mutants` | ECO 3's patched copy of the RTL and bench in `build/eco3/`, and its bench with coverage and mutants |
 | `make zrop_eco2-TARGET`, `make zrop_1100-TARGET`, `make zrop_compact-TARGET` | The block's `TARGET` for a delivered level in its own folder: `-layout`, `-eco2` (the recovery, the level's last stage), `-eco2-views` (with `-check`, `-budgets`), `-eco2-leakage`, `-ci` and the rest; `zrop_eco2-checks`, `zrop_1100_eco2-checks` and `zrop_compact-checks` run the own checks; the 1.1 GHz grade's `-eco` is the ECO round on its routed database |
