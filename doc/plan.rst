@@ -740,6 +740,9 @@ cells (6,992 on ``zrop``) is higher. Layout repair removes or remaps some synthe
 ``zrop_eco1`` is the ``zrop`` layout with the 64 cells of ECO 1 added and 38 removed (R10), so its synthesized
 count is that of the patched netlist.
 
+The delivered levels laid out with ECO 3 synthesize to 59,410 cells at 1.0 GHz and 59,122 at 1.1 GHz, and
+place 72,966 (``zrop_eco2``), 72,575 (``zrop_1100_eco2``) and 73,371 (``zrop_compact``) cells (run R28).
+
 
 Model checking
 ==============
@@ -1244,7 +1247,8 @@ to it. The outline was fixed before the level's first layout, from its netlist o
      - 42,129
 
 The core is 1.6:1, rounded to whole sites (0.054 um) and rail pairs (0.54 um), inside a die 2.16 um larger
-on each side. The die is 13.1% smaller than the block's.
+on each side. The die is 13.1% smaller than the block's. ECO 3's netlist has 9,945 um2 of cells on the same
+outline, 60.24%, which the floorplan check passes (run R28).
 
 Floorplan
 ---------
