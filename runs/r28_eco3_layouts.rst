@@ -158,8 +158,10 @@ failed, as listed in ``signoff/pending``:
    zrop_compact    FAIL paths: 39 of 500 beyond 5 %, largest +16.96 %
 
 ``zrop`` was laid out again beside them, with the settings change that keeps its scan tree repair off, and
-its netlist and LEF views hash as in release 1.0 (``f48846f9``, ``4c151056``). It was not signed off in this
-run.
+its netlist and LEF views hash as in release 1.0 (``f48846f9``, ``4c151056``). Its whole sign-off in the same
+build (``make signoff-zrop``, without ``--record``) gave ``SIGNOFF PASS zrop: 30 passed``, the record check
+comparing its figures with ``runs/signoff.csv``, and its own and view checks passed but the layer RC
+correlation (62 paths beyond 5%, largest +11.31%, as in run R22).
 
 Figures
 -------
@@ -224,7 +226,7 @@ Left open
 ---------
 
 - This is not the record run or the release run of release 2.0: the layouts and sign-offs were made in the
-  working build, and ``zrop`` was not signed off again.
+  working build.
 - The layer RC correlation misses on every level, and the leakage aim is reached on none.
 - The 1.1 GHz grade's slow-wire estimate has 105 endpoints below zero: 43 at the event counters of
   ``u_regs``, 21 at the line bounds that S6 widens (``u_rmw/r6_max``, ``r6_min``), 17 at write data pins of

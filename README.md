@@ -9,7 +9,8 @@ base-plus-delta compression. Configuration arrives on a daisy-chained register r
 The block is built flat on ASAP7 with ten SRAM macros. Three levels are delivered, each with the function of
 ECO 3 and the leakage recovery as its last stage: `zrop_eco2` at 1.0 GHz, `zrop_1100_eco2` at 1.1 GHz on the
 same floorplan, and `zrop_compact` at 1.0 GHz on a 13% smaller die for a lower-cost part. `zrop`, the frozen
-design of release 1.0, still builds as released.
+design of release 1.0, still builds as released (netlist and LEF hashes of release 1.0, SIGNOFF PASS with 30
+passed in run R28).
 
 ![Floorplan of the routed block: macros, cells by unit, clock root and pin sides](doc/layout.png)
 
